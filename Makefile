@@ -415,19 +415,25 @@ endif
 
 # The kit's extra DRC rules on one revision's GDS. Sign-off's runs leave them
 # out, as at a release of over 10,000 cells, because on this die they run
-# for over an hour on one core.
+# for over an hour on one core. On one core and sign-off's default time-out
+# (180 minutes on this die) they did not finish, so the generated
+# configuration sets sign-off's top-level patience, which multiplies every
+# tool's time-out, and the run gets DRC_EXTRA_JOBS cores.
 DRC_EXTRA_DIR := build/signoff/config
+DRC_EXTRA_PATIENCE ?= 5
+DRC_EXTRA_JOBS ?= 8
 .PHONY: drc-extra
 drc-extra:
 	@mkdir -p $(DRC_EXTRA_DIR)
 	@sed 's/^extra_rules = false$$/extra_rules = true/' signoff/fdu_common.toml > $(DRC_EXTRA_DIR)/$(SIGNOFF_NAME)_common.toml
 	@grep -q '^extra_rules = true$$' $(DRC_EXTRA_DIR)/$(SIGNOFF_NAME)_common.toml \
 	    || { echo "drc-extra: signoff/fdu_common.toml has no extra_rules setting to turn on"; exit 1; }
-	@sed 's|"signoff/fdu_common.toml"|"$(DRC_EXTRA_DIR)/$(SIGNOFF_NAME)_common.toml"|' signoff/$(SIGNOFF_NAME).toml \
+	@{ echo "patience = $(DRC_EXTRA_PATIENCE)"; \
+	  sed 's|"signoff/fdu_common.toml"|"$(DRC_EXTRA_DIR)/$(SIGNOFF_NAME)_common.toml"|' signoff/$(SIGNOFF_NAME).toml; } \
 	    > $(DRC_EXTRA_DIR)/$(SIGNOFF_NAME).toml
 	@grep -q '$(DRC_EXTRA_DIR)/$(SIGNOFF_NAME)_common.toml' $(DRC_EXTRA_DIR)/$(SIGNOFF_NAME).toml \
 	    || { echo "drc-extra: signoff/$(SIGNOFF_NAME).toml does not include signoff/fdu_common.toml"; exit 1; }
-	signoff run $(DRC_EXTRA_DIR)/$(SIGNOFF_NAME).toml --only drc --out build/signoff/$(SIGNOFF_NAME)_drc_extra -j 1
+	signoff run $(DRC_EXTRA_DIR)/$(SIGNOFF_NAME).toml --only drc --out build/signoff/$(SIGNOFF_NAME)_drc_extra -j $(DRC_EXTRA_JOBS)
 
 .PHONY: clean-flow
 clean-flow:
