@@ -1,8 +1,8 @@
 Kildare-FDU design review
 =========================
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan.
-Each finding below came with a failing case and was worked into the plan. A second set of cases, also
+The findings below were found by reading the requirements and the plan alone, before design work
+started. Each one came with a failing case and was worked into the plan. A second set of cases, also
 found by reading, came later and is listed after the first. Testbench runs are named by their
 ``+test`` argument.
 

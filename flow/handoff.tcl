@@ -14,13 +14,13 @@ foreach master $macro_masters {
 }
 
 # Parasitics: the platform's extraction rules, which the flow's reports
-# and the block's sign-off extract with, and capacitance 11% above
-# nominal at the slow corner and 11% below at the fast one, as sign-off
+# and the block's sign-off extract with, and capacitance 12% above
+# nominal at the slow corner and 12% below at the fast one, as sign-off
 # takes them. The kit's own corner rules for LibreLane give two to three
 # times the platform's capacitance on this layout, so they are not used.
-set capacitance_scale_slow 1.11
+set capacitance_scale_slow 1.12
 set capacitance_scale_typical 1.0
-set capacitance_scale_fast 0.89
+set capacitance_scale_fast 0.88
 
 # Read the cell and macro Liberty of one corner
 proc read_corner_libraries {corner {named 0}} {
