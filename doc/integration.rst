@@ -166,7 +166,7 @@ two to three times the platform's capacitance.
    * - slow
      - 1.08 V, 125 C
      - 1.08 V, 125 C
-     - nominal + 11%
+     - nominal + 12%
    * - typical
      - 1.20 V, 25 C
      - 1.20 V, 25 C
@@ -174,7 +174,7 @@ two to three times the platform's capacitance.
    * - fast
      - 1.32 V, -40 C
      - 1.32 V, -55 C, the kit's nearest view
-     - nominal - 11%
+     - nominal - 12%
 
 The committed mode constraints source ``constraints/fdu_common.tcl`` and a procedure of the sign-off
 installation, which finds for each clock the register nearest the mean clock arrival, since the port
