@@ -250,8 +250,14 @@ $(HANDOFF_DIR)/fdu.gds: $(HANDOFF_DIR)/stamps/gds.sha
 # Abstract LEF and netlists
 $(HANDOFF_DIR)/stamps/layout.sha: FORCE
 	@$(STAMP) $@ $(HANDOFF_INPUTS)
-$(HANDOFF_DIR)/fdu.lef $(HANDOFF_DIR)/fdu.v $(HANDOFF_DIR)/fdu_pg.v &: $(HANDOFF_DIR)/stamps/layout.sha
+$(HANDOFF_DIR)/work/fdu_abstract.lef $(HANDOFF_DIR)/fdu.v $(HANDOFF_DIR)/fdu_pg.v &: $(HANDOFF_DIR)/stamps/layout.sha
 	$(call handoff_run,layout,HANDOFF_STEP=layout $(HANDOFF_SESSION))
+
+# Antenna figures on the abstract's pins, from the routed wires
+$(HANDOFF_DIR)/stamps/antenna.sha: $(HANDOFF_DIR)/work/fdu_abstract.lef FORCE
+	@$(STAMP) $@ flow/handoff_antenna.py flow/settings.tcl $(HANDOFF_DIR)/work/fdu_abstract.lef $(HANDOFF_DB) -t "$(OPENROAD_VERSION)"
+$(HANDOFF_DIR)/fdu.lef: $(HANDOFF_DIR)/stamps/antenna.sha
+	$(call handoff_run,antenna,$(OPENROAD) -python flow/handoff_antenna.py $(HANDOFF_DB) $(HANDOFF_DIR)/work/fdu_abstract.lef $@)
 
 # Parasitics extracted at each corner
 $(HANDOFF_DIR)/stamps/parasitics_%.sha: FORCE

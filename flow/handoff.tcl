@@ -38,9 +38,11 @@ switch $step {
         read_corner_libraries slow
         read_db $::env(INPUT_DB)
 
-        # Abstract with every used layer blocked over the whole block
+        # Abstract with every used layer blocked over the whole block, which
+        # the antenna step completes into fdu.lef
         puts "handoff: abstract LEF"
-        write_abstract_lef -bloat_occupied_layers $handoff_dir/fdu.lef
+        file mkdir $handoff_dir/work
+        write_abstract_lef -bloat_occupied_layers $handoff_dir/work/fdu_abstract.lef
 
         # Netlists for simulation and timing, and with supplies for LVS
         puts "handoff: netlists"
