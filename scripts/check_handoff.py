@@ -7,6 +7,8 @@ import sys
 
 import klayout.db
 
+import check_antenna
+
 CORNERS = ["slow", "typical", "fast"]
 MODES = ["func", "shift"]
 CLOCK_PERIODS = {
@@ -297,6 +299,9 @@ class Checker:
         if tops != [TOP]:
             self.fail(f"the GDS has top cells {tops}, not {TOP} alone")
 
+        # Antenna figures of every signal pin
+        check_antenna.check(self.path("fdu.lef"), self.definition, self.fail)
+
     def netlists(self):
         ports = read_verilog_ports(self.path("fdu.v"))
         print(f"handoff: fdu.v {len(ports)} ports")
@@ -404,7 +409,7 @@ class Checker:
             self.models()
             self.constraints()
             self.parasitics()
-        except (ParseError, OSError, ValueError, RuntimeError) as error:
+        except (ParseError, check_antenna.AntennaError, OSError, ValueError, RuntimeError) as error:
             self.fail(str(error))
         return not self.failures
 
@@ -494,7 +499,7 @@ def empty_parasitics(folder):
 
 
 FAULTS = {
-    "fdu.lef": [remove_lef_pin, widen_lef],
+    "fdu.lef": [remove_lef_pin, widen_lef] + check_antenna.FAULTS,
     "fdu_func_typical.lib": [turn_liberty_pin],
     "fdu_shift_slow.lib": [drop_clock_flag],
     "fdu_func_slow.lib": [drop_hold_arcs],
