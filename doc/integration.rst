@@ -125,8 +125,8 @@ only when the content of its inputs changes, and building the views never starts
      - the routed block with the layouts of its cells and SRAMs, as streamed by the flow
      - the chip's layout, DRC and LVS
    * - ``fdu.lef``
-     - the outline, the pins, and a blockage over the whole block on each layer from Metal1 to
-       TopMetal1
+     - the outline, the pins with their antenna areas, and a blockage over the whole block on each
+       layer from Metal1 to TopMetal1
      - placement and routing of the chip
    * - ``fdu.v``
      - the flat netlist without supplies
@@ -145,10 +145,36 @@ only when the content of its inputs changes, and building the views never starts
      - timing the block's netlist
 
 The blockages in the LEF leave TopMetal2 as the only layer on which the chip may route over the
-block. The LEF has no antenna areas, because OpenROAD's abstract writes none, so the chip's router
-can't judge the antenna rule on nets that cross the block's edge. Place an ``sg13g2_antennanp`` on
-each net that drives a block input, close to the pin, and next to each gate that a block output
-drives.
+block. Every signal pin carries the antenna areas of the block's side of its net, so the chip's
+router and antenna check can judge each net that crosses the edge with its own wire added, and can
+place a diode where a ratio is exceeded. No diode is needed at the block's pins otherwise.
+OpenROAD's abstract writes no antenna areas, so ``make handoff`` measures them on the routed
+database (``flow/handoff_antenna.py``) and adds them to the abstract in LEF 5.8 syntax. The
+areas of one pin are those of the one net that touches it, which ends at the pins of the cells and
+SRAMs on it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Statement
+     - Contents
+   * - ``ANTENNAGATEAREA``
+     - the sum of the kit's gate areas of every cell and SRAM input on the net, under
+       ``ANTENNAMODEL OXIDE1`` and on the pin's layer
+   * - ``ANTENNADIFFAREA``
+     - the sum of the kit's diffusion areas of every output on the net, and of any
+       ``sg13g2_antennanp`` on it, on the pin's layer. No boundary net of either revision has a
+       diode, so only the outputs carry one.
+   * - ``ANTENNAPARTIALMETALAREA``
+     - for each layer, the top area of the net's routed wire, its via pads, the router's patches and
+       the pin shape, merged so that an overlap counts once
+   * - ``ANTENNAPARTIALCUTAREA``
+     - for each via layer, the area of the net's via cuts
+
+The figures leave out the metal inside the cells and SRAMs, side-wall areas, which the kit's rules
+do not use, and any ratio of the block's own (``ANTENNAMAXAREACAR`` and the like). The block's own
+nets, including its side of each boundary net, are held to the antenna rule by the block's
+sign-off.
 
 The views cover three corners. The parasitics are extracted afresh from the routed wires with the
 flow platform's OpenRCX rules, which the flow's reports and the block's sign-off also use, and their
@@ -232,5 +258,10 @@ model, both netlists and each SPEF must have the same signal ports with the same
 LEF's size must equal the die in the DEF. Each model must have ``core_clk`` and ``out_clk`` as clock
 pins with setup, hold and clock-to-output arcs on each, and its clock-to-output and insertion delays
 must fall from slow through typical to fast. The SDC files must create ``core_clk`` at 8.333 ns and
-``out_clk`` at 10 ns in ``func``, and both at 20 ns in ``shift``. ``make handoff-check-selftest``
-shows the check failing on copies of the views with one fault each, such as a LEF pin removed.
+``out_clk`` at 10 ns in ``func``, and both at 20 ns in ``shift``. Each input pin of the LEF must have
+a gate area, each output pin a diffusion area, and each pin a metal area on at least one layer, with
+every antenna line readable and every area positive. The check then measures the same areas again
+from the final DEF and the kit's LEF files, with its own reader and KLayout's merge, and every
+figure must agree within 0.0005 um2 plus 0.01%. ``make handoff-check-selftest``
+shows the check failing on copies of the views with one fault each, such as a LEF pin removed or
+the gate area of one input removed.
