@@ -114,7 +114,7 @@ def number(value):
     return f"{value:.6f}".rstrip("0").rstrip(".")
 
 
-# Kit LEF names from the flow's settings
+# Take the kit's LEF files from the flow's settings
 tech = openroad.Tech()
 design = openroad.Design(tech)
 design.evalTclString("source flow/settings.tcl")
@@ -128,7 +128,7 @@ micron = block.getDbUnitsPerMicron()
 layer_types = {layer.getName(): layer.getType() for layer in database.getTech().getLayers()}
 print(f"antenna: {block.getName()} from {database_path}")
 
-# Figures of every signal pin
+# Measure every signal pin
 figures = {}
 for bterm in block.getBTerms():
     if bterm.getSigType() in SUPPLY_TYPES:
@@ -141,7 +141,7 @@ for bterm in block.getBTerms():
     if len(pin_layers) != 1:
         raise RuntimeError(f"antenna: pin {name} is on layers {sorted(pin_layers)}, not one")
 
-    # Sum gate and diffusion over the instance pins on the net
+    # Sum gate and diffusion areas over the cell pins on the net
     gates = diffusion = 0.0
     gate_count = diffusion_count = 0
     for iterm in net.getITerms():
@@ -222,7 +222,7 @@ with open(lef_path + ".partial", "w") as target:
     target.writelines(output)
 print(f"antenna: figures written for {len(written)} pins")
 
-# Read the LEF back over the kit's LEF and compare every figure
+# Read the LEF back over the kit's LEF and compare the gate and diffusion areas
 check = odb.dbDatabase.create()
 for path in lef_files + [lef_path + ".partial"]:
     odb.read_lef(check, path)

@@ -68,10 +68,11 @@ def read_block_antennas(path):
                     figure["metal"][layer] = figure["metal"].get(layer, 0.0) + value
                 elif words[0] == "ANTENNAPARTIALCUTAREA":
                     figure["cut"][layer] = figure["cut"].get(layer, 0.0) + value
-                elif figure[words[0] == "ANTENNADIFFAREA" and "diff" or "gate"] is not None:
-                    raise AntennaError(f"{path}:{number}: second {words[0]} on pin {pin}")
                 else:
-                    figure["diff" if words[0] == "ANTENNADIFFAREA" else "gate"] = value
+                    kind = "diff" if words[0] == "ANTENNADIFFAREA" else "gate"
+                    if figure[kind] is not None:
+                        raise AntennaError(f"{path}:{number}: second {words[0]} on pin {pin}")
+                    figure[kind] = value
             elif words[0] == "END" and words[1:2] == [TOP]:
                 macro = None
     return {name: figure for name, figure in pins.items() if figure["use"] not in ("POWER", "GROUND")}
