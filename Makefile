@@ -217,6 +217,7 @@ HANDOFF_SPEF := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/fdu_$(corner)
 HANDOFF_SDC := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/fdu_$(mode).sdc)
 HANDOFF_MODEL_SDC := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/work/fdu_$(mode)_model.sdc)
 HANDOFF_LIBERTY := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/fdu_$(mode)_$(corner).lib))
+HANDOFF_LIMITS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/work/fdu_limits_$(corner).txt)
 HANDOFF_VIEWS := $(HANDOFF_DIR)/fdu.gds $(HANDOFF_DIR)/fdu.lef $(HANDOFF_DIR)/fdu.v $(HANDOFF_DIR)/fdu_pg.v \
     $(HANDOFF_SDC) $(HANDOFF_LIBERTY) $(HANDOFF_SPEF)
 
@@ -239,7 +240,10 @@ endef
 # Keep the stamps, which pattern rules would otherwise delete as intermediate files
 .SECONDARY: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/stamps/parasitics_$(corner).sha) \
     $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/stamps/constraints_$(mode).sha) \
-    $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/stamps/model_$(mode)_$(corner).sha))
+    $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/stamps/model_$(mode)_$(corner).sha)) \
+    $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/stamps/supplies_$(mode)_$(corner).sha)) \
+    $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/work/fdu_$(mode)_$(corner)_raw.lib)) \
+    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/stamps/limits_$(corner).sha)
 
 # GDS as streamed by the flow
 $(HANDOFF_DIR)/stamps/gds.sha: FORCE
@@ -269,9 +273,24 @@ $(HANDOFF_DIR)/fdu_%.sdc $(HANDOFF_DIR)/work/fdu_%_model.sdc &: $(HANDOFF_DIR)/s
 $(HANDOFF_DIR)/stamps/model_%.sha: $(HANDOFF_SPEF) $(HANDOFF_MODEL_SDC) FORCE
 	@$(STAMP) $@ $(HANDOFF_INPUTS) $(HANDOFF_DIR)/fdu_$(lastword $(subst _, ,$*)).spef \
 	    $(HANDOFF_DIR)/work/fdu_$(firstword $(subst _, ,$*))_model.sdc
-$(HANDOFF_DIR)/fdu_%.lib: $(HANDOFF_DIR)/stamps/model_%.sha
+$(HANDOFF_DIR)/work/fdu_%_raw.lib: $(HANDOFF_DIR)/stamps/model_%.sha
 	$(call handoff_run,model_$*,HANDOFF_STEP=model MODE=$(firstword $(subst _, ,$*)) \
 	    CORNER=$(lastword $(subst _, ,$*)) $(HANDOFF_SESSION))
+
+# Port limits of each corner: the cells' own Liberty limits, on the corner's parasitics
+$(HANDOFF_DIR)/stamps/limits_%.sha: $(HANDOFF_DIR)/fdu_%.spef FORCE
+	@$(STAMP) $@ flow/handoff_limits.tcl $(HANDOFF_INPUTS) $(HANDOFF_DIR)/fdu_$*.spef
+$(HANDOFF_DIR)/work/fdu_limits_%.txt: $(HANDOFF_DIR)/stamps/limits_%.sha
+	$(call handoff_run,limits_$*,CORNER=$* HANDOFF_DIR=$(HANDOFF_DIR) INPUT_DB=$(HANDOFF_DB) \
+	    $(OPENROAD) flow/handoff_limits.tcl)
+
+# Supply pins and port limits written into each model
+$(HANDOFF_DIR)/stamps/supplies_%.sha: $(HANDOFF_DIR)/work/fdu_%_raw.lib $(HANDOFF_LIMITS) FORCE
+	@$(STAMP) $@ scripts/handoff_supplies.py $(HANDOFF_DIR)/work/fdu_$*_raw.lib \
+	    $(HANDOFF_DIR)/work/fdu_limits_$(lastword $(subst _, ,$*)).txt
+$(HANDOFF_DIR)/fdu_%.lib: $(HANDOFF_DIR)/stamps/supplies_%.sha
+	$(call handoff_run,supplies_$*,$(PYTHON_EXE) scripts/handoff_supplies.py $(HANDOFF_DIR)/work/fdu_$*_raw.lib \
+	    $(HANDOFF_DIR)/work/fdu_limits_$(lastword $(subst _, ,$*)).txt $(lastword $(subst _, ,$*)) $@)
 
 handoff: $(HANDOFF_VIEWS)
 	@cd $(HANDOFF_DIR) && ls -l $(notdir $(HANDOFF_VIEWS))
@@ -281,6 +300,14 @@ handoff-check:
 	$(PYTHON_EXE) scripts/check_handoff.py $(HANDOFF_DIR) $(HANDOFF_FLOW_DIR)/fdu_final.def
 handoff-check-selftest:
 	$(PYTHON_EXE) scripts/check_handoff.py --self-test $(HANDOFF_DIR) $(HANDOFF_FLOW_DIR)/fdu_final.def
+
+# Block placed as a macro in a trial top, timed with one model; fails on a supply pin read as a signal
+.PHONY: handoff-trial
+TRIAL_MODEL ?= $(HANDOFF_DIR)/fdu_func_slow.lib
+handoff-trial: $(HANDOFF_DIR)/fdu.lef $(TRIAL_MODEL)
+	$(call handoff_run,trial,HANDOFF_DIR=$(HANDOFF_DIR) TRIAL_MODEL=$(TRIAL_MODEL) TRIAL_DIR=$(HANDOFF_DIR)/trial \
+	    $(OPENROAD) flow/trial_top.tcl)
+	@grep '^trial:' $(HANDOFF_DIR)/logs/trial.log
 
 # Scan chains traced in the final database
 $(FLOW_DIR)/reports/scan_chains.txt: $(FLOW_DIR)/fdu_final.odb scripts/scan_chains.py

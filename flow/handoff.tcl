@@ -130,7 +130,7 @@ switch $step {
 
         # Write the model of this corner alone
         puts "handoff: $mode timing model at $corner"
-        write_timing_model -library_name fdu_${mode}_$corner -cell_name fdu $handoff_dir/fdu_${mode}_$corner.lib
+        write_timing_model -library_name fdu_${mode}_$corner -cell_name fdu $handoff_dir/work/fdu_${mode}_${corner}_raw.lib
     }
 
     default {

@@ -15,6 +15,8 @@ CLOCK_PERIODS = {
 }
 CORNER_CONDITIONS = {"slow": (1.08, 125.0), "typical": (1.20, 25.0), "fast": (1.32, -40.0)}
 SUPPLIES = {"VDD": "power", "VSS": "ground"}
+SUPPLY_TYPES = {"VDD": "primary_power", "VSS": "primary_ground"}
+PORT_LIMITS = {"input": "max_transition", "output": "max_capacitance"}
 TOP = "fdu"
 LENGTH_TOLERANCE_UM = 0.001
 PERIOD_TOLERANCE_NS = 0.0005
@@ -100,6 +102,7 @@ class Group:
         self.name = name
         self.attributes = {}
         self.complex = {}
+        self.repeated = []
         self.children = []
 
     def find(self, kind):
@@ -131,6 +134,7 @@ def read_liberty(path):
             match = complex_line.match(text)
             if match:
                 stack[-1].complex[match.group(1)] = match.group(2)
+                stack[-1].repeated.append((match.group(1), match.group(2)))
                 continue
             match = attribute_line.match(text)
             if match:
@@ -315,9 +319,7 @@ class Checker:
                 pins = liberty_pins(cell)
                 signals = {pin: group.attributes.get("direction") for pin, group in pins.items() if pin not in SUPPLIES}
                 self.compare("fdu.lef", self.pins, name, signals)
-                for supply in SUPPLIES:
-                    if supply not in pins:
-                        self.fail(f"{name} has no {supply} pin")
+                self.supplies(name, library, cell, pins)
 
                 # Operating point of the corner
                 voltage, temperature = CORNER_CONDITIONS[corner]
@@ -363,6 +365,51 @@ class Checker:
             print(f"handoff: {mode} {len(compared)} clock-to-output and insertion times compared across corners")
             if misses:
                 self.fail(f"{mode}: {len(misses)} times not in falling order from slow to fast, first {misses[0]}")
+
+    # Supplies as pg_pin groups at the corner's voltage, and limits on every signal pin
+    def supplies(self, name, library, cell, pins):
+        corner = name[:-4].split("_")[-1]
+        expected = {"VDD": CORNER_CONDITIONS[corner][0], "VSS": 0.0}
+        for supply in SUPPLIES:
+            if supply in pins:
+                self.fail(f"{name} has {supply} as a plain pin")
+        groups = {group.name: group for group in cell.find("pg_pin")}
+        for supply, kind in SUPPLY_TYPES.items():
+            group = groups.get(supply)
+            if group is None:
+                self.fail(f"{name} has no pg_pin {supply}")
+            elif group.attributes.get("pg_type") != kind or group.attributes.get("voltage_name") != supply:
+                self.fail(f"{name} has pg_pin {supply} of type {group.attributes.get('pg_type')} on "
+                          f"{group.attributes.get('voltage_name')}, not {kind} on {supply}")
+        maps = {}
+        for key, value in library.repeated:
+            if key == "voltage_map":
+                supply, volts = [word.strip(' "') for word in value.split(",")]
+                maps[supply] = float(volts)
+        for supply, volts in expected.items():
+            if supply not in maps:
+                self.fail(f"{name} has no voltage_map for {supply}")
+            elif abs(maps[supply] - volts) > 1e-6:
+                self.fail(f"{name} maps {supply} to {maps[supply]} V, not {volts} V")
+
+        ranges = {}
+        for pin, group in sorted(pins.items()):
+            if pin in SUPPLIES:
+                continue
+            for attribute, supply in (("related_power_pin", "VDD"), ("related_ground_pin", "VSS")):
+                if group.attributes.get(attribute) != supply:
+                    self.fail(f"{name} pin {pin} has {attribute} {group.attributes.get(attribute)}, not {supply}")
+            limit = PORT_LIMITS.get(group.attributes.get("direction"))
+            if limit is None:
+                continue
+            value = float(group.attributes.get(limit, "nan"))
+            if not value > 0:
+                self.fail(f"{name} pin {pin} has no {limit} above zero")
+                continue
+            ranges.setdefault(limit, []).append(value)
+        listing = ", ".join(f"{limit} {min(values):.4f} to {max(values):.4f} over {len(values)} pins"
+                            for limit, values in sorted(ranges.items()))
+        print(f"handoff: {name} VDD {maps.get('VDD')} V, VSS {maps.get('VSS')} V; {listing}")
 
     def constraints(self):
         for mode in MODES:
@@ -478,6 +525,42 @@ def mix_corners(folder):
     return "fdu_func_fast.lib with the slow corner's arcs", "not in falling order"
 
 
+def supply_as_pin(folder):
+    edit(os.path.join(folder, "fdu_func_slow.lib"),
+         'pg_pin("VDD") {\n      voltage_name : VDD;\n      pg_type : primary_power;\n    }',
+         'pin("VDD") {\n      direction : input;\n      capacitance : 0.0000;\n    }')
+    return "fdu_func_slow.lib with VDD as a plain input pin", "fdu_func_slow.lib has VDD as a plain pin"
+
+
+def wrong_voltage(folder):
+    edit(os.path.join(folder, "fdu_shift_fast.lib"), "voltage_map(VDD, 1.32);", "voltage_map(VDD, 1.20);")
+    return "fdu_shift_fast.lib with VDD mapped to 1.20 V", "fdu_shift_fast.lib maps VDD to 1.2 V, not 1.32 V"
+
+
+def drop_pin_attribute(folder, name, pin, attribute):
+    path = os.path.join(folder, name)
+    with open(path) as source:
+        text = source.read()
+    damaged = re.sub(rf'(pin\("{re.escape(pin)}"\) \{{\n(?:(?!\s*pin\().*\n)*?)\s*{attribute} : [^\n]*\n', r"\1", text, count=1)
+    if damaged == text:
+        raise RuntimeError(f"self-test: {name} has no {attribute} on {pin}")
+    with open(path, "w") as target:
+        target.write(damaged)
+    return f"{name} without {attribute} on {pin}", f"{name} pin {pin} has"
+
+
+def drop_max_capacitance(folder):
+    return drop_pin_attribute(folder, "fdu_func_typical.lib", "beam_valid", "max_capacitance")
+
+
+def drop_max_transition(folder):
+    return drop_pin_attribute(folder, "fdu_shift_typical.lib", "elem_valid", "max_transition")
+
+
+def drop_related_power(folder):
+    return drop_pin_attribute(folder, "fdu_func_fast.lib", "scan_out[3]", "related_power_pin")
+
+
 def change_period(folder):
     edit(os.path.join(folder, "fdu_func.sdc"), "create_clock -name core_clk -period 8.3330", "create_clock -name core_clk -period 10.0000")
     return "fdu_func.sdc with core_clk at 10 ns", "gives core_clk 10.0 ns, not 8.333 ns"
@@ -495,10 +578,12 @@ def empty_parasitics(folder):
 
 FAULTS = {
     "fdu.lef": [remove_lef_pin, widen_lef],
-    "fdu_func_typical.lib": [turn_liberty_pin],
+    "fdu_func_typical.lib": [turn_liberty_pin, drop_max_capacitance],
     "fdu_shift_slow.lib": [drop_clock_flag],
-    "fdu_func_slow.lib": [drop_hold_arcs],
-    "fdu_func_fast.lib": [mix_corners],
+    "fdu_func_slow.lib": [drop_hold_arcs, supply_as_pin],
+    "fdu_func_fast.lib": [mix_corners, drop_related_power],
+    "fdu_shift_fast.lib": [wrong_voltage],
+    "fdu_shift_typical.lib": [drop_max_transition],
     "fdu_func.sdc": [change_period],
     "fdu.v": [turn_netlist_port],
     "fdu_typical.spef": [empty_parasitics],
