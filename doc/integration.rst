@@ -211,15 +211,48 @@ changes the reset paths. In ``shift`` the resets reach every register directly.
    * - ``scan_en`` and ``test_mode``
      - pins without arcs, because each mode holds them constant
    * - ``VDD`` and ``VSS``
-     - input pins without arcs, not ``pg_pin`` groups
+     - ``pg_pin`` groups (``primary_power``, ``primary_ground``) with a ``voltage_map`` of the
+       corner's voltage and 0 V, and every signal pin names them in ``related_power_pin`` and
+       ``related_ground_pin``
+   * - Slew limit of each input and capacitance limit of each output
+     - yes, ``max_transition`` and ``max_capacitance``, derived below
    * - On-chip variation, clock uncertainty, port delays and loads
      - no, ``write_timing_model`` sets them aside, so the arcs are nominal for the corner
    * - Paths inside the block and between its clocks
      - no, the block's own sign-off covers them
-   * - Power, leakage, slew and capacitance limits
+   * - Power, leakage and fanout limits
      - no
    * - Area
      - the sum of the cells' and SRAMs' areas, not the outline's
+
+The constraints set no slew or capacitance limit of their own, so the port limits come from the
+cells' Liberty limits at the model's corner, which the block's sign-off also holds. An input's
+``max_transition`` is the least ``max_transition`` of the cell pins on the port's net inside the
+block, with the library's default where a pin has none. An output's ``max_capacitance`` is the
+driver's ``max_capacitance`` less the wire and pin capacitance already on the net in that corner's
+SPEF, so a chip that keeps to it cannot overload the driver. The limits are in ns and pF, the
+model's units. ``flow/handoff_limits.tcl`` reads them from OpenSTA's limit checks on the block
+alone, one corner a session, into ``work/fdu_limits_CORNER.txt``, and
+``scripts/handoff_supplies.py`` writes them and the supplies into the raw model that
+``write_timing_model`` leaves in ``work/``. The fanout limit of 8 is not in the model, so the chip
+must keep each output's fanout within it. The ranges below are from ``make handoff`` on both
+revisions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Input ``max_transition``
+     - Output ``max_capacitance``
+   * - slow
+     - 2.507 ns
+     - 0.259 to 0.299 pF
+   * - typical
+     - 2.507 ns
+     - 0.263 to 0.299 pF
+   * - fast
+     - 2.507 ns
+     - 0.267 to 0.299 pF
 
 Because the arcs carry no on-chip variation, the block's share of it at the ports is covered by the
 block's own sign-off, which holds every port to its budget in the Port timing section with a 5%
@@ -231,6 +264,20 @@ with each other and with the specification. Every view must be present and not e
 model, both netlists and each SPEF must have the same signal ports with the same directions, and the
 LEF's size must equal the die in the DEF. Each model must have ``core_clk`` and ``out_clk`` as clock
 pins with setup, hold and clock-to-output arcs on each, and its clock-to-output and insertion delays
-must fall from slow through typical to fast. The SDC files must create ``core_clk`` at 8.333 ns and
+must fall from slow through typical to fast. Each model must have ``VDD`` and ``VSS`` as ``pg_pin``
+groups of the right type and never as plain pins, a ``voltage_map`` of the corner's voltage for
+``VDD`` and 0 V for ``VSS``, both related supplies on every signal pin, a ``max_transition`` above
+zero on every input and a ``max_capacitance`` above zero on every output. The SDC files must create ``core_clk`` at 8.333 ns and
 ``out_clk`` at 10 ns in ``func``, and both at 20 ns in ``shift``. ``make handoff-check-selftest``
-shows the check failing on copies of the views with one fault each, such as a LEF pin removed.
+shows the check failing on copies of the views with one fault each, such as a LEF pin removed, a
+supply written back as a plain pin or a wrong voltage map.
+
+``make handoff-trial`` reads the technology and cell LEF, the revision's ``fdu.lef``, the cell
+Liberty and one model (``func`` at slow unless ``TRIAL_MODEL`` names another) into a trial top in
+OpenROAD. The top takes every block port to a top port of the same name and ties ``VDD`` and ``VSS``
+to supply nets, the block is fixed as a macro in a die 400 um larger on each side, and the
+revision's ``fdu_func.sdc`` is applied without its reference pins. The target fails where a supply
+pin of the LEF is a timing pin of the model, where a LEF pin is missing from the model, or where
+``check_setup`` finds anything other than the two resets. Those are reported as inputs without an
+input delay and unconstrained endpoints at ``u_fdu/core_rst_n`` and ``u_fdu/out_rst_n``, because
+the constraints time the resets by a maximum delay from the port alone.
