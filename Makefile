@@ -276,11 +276,25 @@ $(HANDOFF_DIR)/fdu_%.lib: $(HANDOFF_DIR)/stamps/model_%.sha
 handoff: $(HANDOFF_VIEWS)
 	@cd $(HANDOFF_DIR) && ls -l $(notdir $(HANDOFF_VIEWS))
 
-# Views held together: ports, outline, clocks and arcs, and the check's own failure on damaged copies
-handoff-check:
+# Block netlist timed per mode and corner, against which the models are compared
+HANDOFF_ACCURACY := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/accuracy/netlist_$(mode)_$(corner)_drive.txt))
+.SECONDARY: $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/stamps/accuracy_$(mode)_$(corner).sha))
+$(HANDOFF_DIR)/stamps/accuracy_%.sha: FORCE
+	@$(STAMP) $@ scripts/model_accuracy.tcl scripts/check_model_accuracy.py flow/settings.tcl $(HANDOFF_DIR)/fdu.v \
+	    $(HANDOFF_DIR)/fdu_$(lastword $(subst _, ,$*)).spef $(HANDOFF_DIR)/fdu_$(firstword $(subst _, ,$*)).sdc \
+	    $(HANDOFF_DIR)/work/fdu_$(firstword $(subst _, ,$*))_model.sdc -t "$(OPENROAD_VERSION)"
+$(HANDOFF_DIR)/accuracy/netlist_%_drive.txt: $(HANDOFF_DIR)/stamps/accuracy_%.sha
+	$(call handoff_run,accuracy_$*,$(PYTHON_EXE) scripts/check_model_accuracy.py block $(HANDOFF_DIR) \
+	    --mode $(firstword $(subst _, ,$*)) --corner $(lastword $(subst _, ,$*)))
+
+# Views held together: ports, outline, clocks and arcs, each model against
+# the block it stands for, and the checks' own failure on damaged copies
+handoff-check: $(HANDOFF_ACCURACY)
 	$(PYTHON_EXE) scripts/check_handoff.py $(HANDOFF_DIR) $(HANDOFF_FLOW_DIR)/fdu_final.def
-handoff-check-selftest:
+	$(PYTHON_EXE) scripts/check_model_accuracy.py compare $(HANDOFF_DIR)
+handoff-check-selftest: $(HANDOFF_DIR)/accuracy/netlist_func_slow_drive.txt
 	$(PYTHON_EXE) scripts/check_handoff.py --self-test $(HANDOFF_DIR) $(HANDOFF_FLOW_DIR)/fdu_final.def
+	$(PYTHON_EXE) scripts/check_model_accuracy.py self-test $(HANDOFF_DIR)
 
 # Scan chains traced in the final database
 $(FLOW_DIR)/reports/scan_chains.txt: $(FLOW_DIR)/fdu_final.odb scripts/scan_chains.py
