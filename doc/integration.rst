@@ -234,3 +234,162 @@ pins with setup, hold and clock-to-output arcs on each, and its clock-to-output 
 must fall from slow through typical to fast. The SDC files must create ``core_clk`` at 8.333 ns and
 ``out_clk`` at 10 ns in ``func``, and both at 20 ns in ``shift``. ``make handoff-check-selftest``
 shows the check failing on copies of the views with one fault each, such as a LEF pin removed.
+
+Accuracy of the timing models
+-----------------------------
+
+``make handoff-check`` also times each model against the block it stands for, in every mode and at
+every corner. The block side is the hand-off netlist ``fdu.v`` with the corner's cell and SRAM
+Liberty and the corner's SPEF, read again after the constraints as in the hand-off itself. The
+model side is a generated top, ``fdu_model_top``, with the model as its one instance and every port
+wired to a top port of the same name. Both sides read the same constraints, and each reports, for
+every input, the worst setup and hold slack from it and, for every output, the worst maximum and
+minimum slack to it. For each clock, the block gives its earliest and latest latency to the register
+and SRAM clock pins, and the model gives the arrival at its clock pin plus its
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, read at the pin's transition. Because the
+port delays and uncertainty are the same on both sides, a difference in slack is a difference in
+the model's setup, hold or clock-to-output time.
+
+Two edits are made to the constraints, on both sides alike. The ``-reference_pin`` option is taken
+out of every port delay, because the register that it names is inside the block, so every port
+delay counts from its clock's edge at the port, which is how the model's arcs are referred. On the
+model side ``current_design`` names the wrapper. A constraint that still names a pin, cell or net
+inside the block, or that matches nothing in either session, fails the check. The block sessions are
+rebuilt only when the content of their inputs changes, like the views themselves.
+
+The comparison is made under three conditions. The check passes or fails on the first alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Conditions
+     - Constraints
+     - Purpose
+   * - model
+     - the resolved constraints without driving cells, and without the derate
+     - the conditions in which ``write_timing_model`` wrote the model, so every difference is an
+       error of the model
+   * - drive
+     - the resolved constraints without the derate
+     - shows what the ideal edges of the model leave out
+   * - derate
+     - the resolved constraints as written
+     - shows the block's on-chip variation, which the model leaves out
+
+The tolerance is 5 ps for every port figure and every insertion delay under the model conditions.
+The setup and hold arcs are single values and match to the report's rounding. The
+clock-to-output tables are read between their load points at 1 fF and 23.4 fF, where their curvature
+bounds the error of a linear reading to 1.7 ps on every table of both revisions, and the model lumps
+the output wire that the block times as a resistive network, which moves a few picoseconds more.
+
+The worst differences, model minus block in ps with the port, are below. A positive figure means
+that the model shows more slack than the block. The figures come from ``make handoff-check`` and
+``make handoff-check REVISION=eco`` on the views built from commit ab38117.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Mode
+     - Corner
+     - Model conditions
+     - Drive
+     - Derate
+   * - base
+     - ``func``
+     - slow
+     - +1.5 (``beam_data[16]``, clock-to-output max)
+     - +40.8 (``out_rst_n``, setup)
+     - +179.8 (``elem_data[4]``, setup)
+   * - base
+     - ``func``
+     - typical
+     - +1.5 (``beam_data[10]``, clock-to-output max)
+     - +24.2 (``out_rst_n``, setup)
+     - +118.0 (``elem_data[4]``, setup)
+   * - base
+     - ``func``
+     - fast
+     - +1.4 (``beam_data[16]``, clock-to-output max)
+     - +11.8 (``out_rst_n``, setup)
+     - +83.4 (``elem_data[4]``, setup)
+   * - base
+     - ``shift``
+     - slow
+     - +1.5 (``beam_data[16]``, clock-to-output max)
+     - +40.8 (``out_rst_n``, setup)
+     - +200.8 (``core_rst_n``, setup)
+   * - base
+     - ``shift``
+     - typical
+     - +1.5 (``beam_data[10]``, clock-to-output max)
+     - +24.2 (``out_rst_n``, setup)
+     - +125.4 (``core_rst_n``, setup)
+   * - base
+     - ``shift``
+     - fast
+     - +1.4 (``beam_data[16]``, clock-to-output max)
+     - +11.8 (``out_rst_n``, setup)
+     - +83.4 (``elem_data[4]``, setup)
+   * - eco
+     - ``func``
+     - slow
+     - +1.5 (``beam_data[16]``, clock-to-output max)
+     - +40.8 (``out_rst_n``, setup)
+     - +179.8 (``elem_data[4]``, setup)
+   * - eco
+     - ``func``
+     - typical
+     - +1.5 (``beam_data[10]``, clock-to-output max)
+     - +24.2 (``out_rst_n``, setup)
+     - +118.0 (``elem_data[4]``, setup)
+   * - eco
+     - ``func``
+     - fast
+     - +1.4 (``beam_data[16]``, clock-to-output max)
+     - +11.8 (``out_rst_n``, setup)
+     - +83.4 (``elem_data[4]``, setup)
+   * - eco
+     - ``shift``
+     - slow
+     - +1.5 (``beam_data[16]``, clock-to-output max)
+     - +40.8 (``out_rst_n``, setup)
+     - +201.0 (``core_rst_n``, setup)
+   * - eco
+     - ``shift``
+     - typical
+     - +1.5 (``beam_data[10]``, clock-to-output max)
+     - +24.2 (``out_rst_n``, setup)
+     - +125.5 (``core_rst_n``, setup)
+   * - eco
+     - ``shift``
+     - fast
+     - +1.4 (``beam_data[16]``, clock-to-output max)
+     - +11.8 (``out_rst_n``, setup)
+     - +83.4 (``elem_data[4]``, setup)
+
+Under the model conditions every figure agrees within 1.5 ps. The other two columns are explained
+offsets, not errors of the model.
+
+The drive column shows the driving cells of the resolved constraints. The model was written for an
+ideal edge at every pin, so it cannot follow the slower edge of an ``sg13g2_buf_8`` on a clock port
+or of an ``sg13g2_buf_2`` on a data port. The block's clock trees then start later than the model
+assumes. At the slow corner, in ``func`` on the base revision, the model shows up to 35 ps more
+maximum slack and up to 35 ps less minimum slack at the outputs, up to 16 ps less setup slack and up
+to 17 ps more hold slack at the data inputs, and up to 41 ps more setup slack at the reset inputs,
+whose long nets slow the edge most. At the fast corner the offsets are below 12 ps. Where the
+model shows more slack than the block, add that offset to your own margin at the block's ports, or
+time the block flat.
+
+The derate column is the 5% on-chip variation of the constraints, which ``write_timing_model`` sets
+aside. It reaches 201 ps at the slow corner, on the reset and element stream inputs with their long
+paths to the registers. The block's own sign-off covers it, as the section above says.
+
+In ``func`` the maximum delay set on ``core_rst_n`` and ``out_rst_n`` also ends at one gate input
+whose output the mode's constant inputs hold, with no clock there. A cell model cannot hold such an end, so the
+comparison lists it with its slack, at least 5.08 ns, and leaves it out. ``scan_en`` and
+``test_mode`` are constant in both modes and must be constant on both sides.
+
+``make handoff-check-selftest`` also alters three arcs in a copy of the ``func`` slow model, each by
+0.2 ns: the setup time of ``elem_valid``, the clock-to-output time of ``beam_valid``, and the
+latest insertion delay of ``core_clk``. The comparison must fail on each and name the port.

@@ -12,11 +12,10 @@ WRAPPER_TOP = "fdu_model_top"
 INSTANCE = "u_model"
 
 # Largest difference in ps between block and model under the model's own
-# conditions. The check arcs are single values that should match to the
-# report's rounding. The clock-to-output tables are read between load
-# points 1 fF and 23.4 fF, where their second difference bounds the
-# linear reading error to under 2 ps, and the model lumps the output wire
-# that the block times as RC, which moves a few ps more.
+# conditions. The check arcs are single values that match to the report's
+# rounding. The clock-to-output tables are read between load points 1 fF
+# and 23.4 fF, where their curvature bounds the linear reading error to
+# 1.7 ps, and the model lumps the output wire that the block times as RC.
 TOLERANCE_PS = 5.0
 
 # Conditions of each pass: the constraints as written (with driving
