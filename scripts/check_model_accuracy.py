@@ -307,6 +307,7 @@ class Comparison:
 
     def compare(self, mode, corner, liberty=None):
         work = os.path.join(self.folder, "accuracy")
+        os.makedirs(work, exist_ok=True)
         liberty = liberty or os.path.join(self.folder, f"fdu_{mode}_{corner}.lib")
         write_wrapper(os.path.join(self.folder, "fdu.v"), os.path.join(work, "wrapper.v"))
         library = read_liberty(liberty)
