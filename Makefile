@@ -306,11 +306,25 @@ handoff: $(HANDOFF_VIEWS)
 handoff-sums: $(HANDOFF_VIEWS)
 	cd $(HANDOFF_DIR) && sha256sum $(notdir $(HANDOFF_VIEWS)) > sha256.txt && cat sha256.txt
 
-# Views held together: ports, outline, clocks and arcs, and the check's own failure on damaged copies
-handoff-check:
+# Block netlist timed per mode and corner, against which the models are compared
+HANDOFF_ACCURACY := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/accuracy/netlist_$(mode)_$(corner)_drive.txt))
+.SECONDARY: $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/stamps/accuracy_$(mode)_$(corner).sha))
+$(HANDOFF_DIR)/stamps/accuracy_%.sha: FORCE
+	@$(STAMP) $@ scripts/model_accuracy.tcl scripts/check_model_accuracy.py flow/settings.tcl $(HANDOFF_DIR)/fdu.v \
+	    $(HANDOFF_DIR)/fdu_$(lastword $(subst _, ,$*)).spef $(HANDOFF_DIR)/fdu_$(firstword $(subst _, ,$*)).sdc \
+	    $(HANDOFF_DIR)/work/fdu_$(firstword $(subst _, ,$*))_model.sdc -t "$(OPENROAD_VERSION)"
+$(HANDOFF_DIR)/accuracy/netlist_%_drive.txt: $(HANDOFF_DIR)/stamps/accuracy_%.sha
+	$(call handoff_run,accuracy_$*,$(PYTHON_EXE) scripts/check_model_accuracy.py block $(HANDOFF_DIR) \
+	    --mode $(firstword $(subst _, ,$*)) --corner $(lastword $(subst _, ,$*)))
+
+# Views held together: ports, outline, clocks and arcs, each model against
+# the block it stands for, and the checks' own failure on damaged copies
+handoff-check: $(HANDOFF_ACCURACY)
 	$(PYTHON_EXE) scripts/check_handoff.py $(HANDOFF_DIR) $(HANDOFF_FLOW_DIR)/fdu_final.def
-handoff-check-selftest:
+	$(PYTHON_EXE) scripts/check_model_accuracy.py compare $(HANDOFF_DIR)
+handoff-check-selftest: $(HANDOFF_DIR)/accuracy/netlist_func_slow_drive.txt
 	$(PYTHON_EXE) scripts/check_handoff.py --self-test $(HANDOFF_DIR) $(HANDOFF_FLOW_DIR)/fdu_final.def
+	$(PYTHON_EXE) scripts/check_model_accuracy.py self-test $(HANDOFF_DIR)
 
 # Block placed as a macro in a trial top, timed with one model; fails on a supply pin read as a signal
 .PHONY: handoff-trial
@@ -319,6 +333,16 @@ handoff-trial: $(HANDOFF_DIR)/fdu.lef $(TRIAL_MODEL)
 	$(call handoff_run,trial,HANDOFF_DIR=$(HANDOFF_DIR) TRIAL_MODEL=$(TRIAL_MODEL) TRIAL_DIR=$(HANDOFF_DIR)/trial \
 	    $(OPENROAD) flow/trial_top.tcl)
 	@grep '^trial:' $(HANDOFF_DIR)/logs/trial.log
+
+# The same trial with the raw model of write_timing_model, whose supplies are plain pins, must fail
+.PHONY: handoff-trial-fault
+handoff-trial-fault: $(HANDOFF_DIR)/fdu.lef $(HANDOFF_DIR)/work/fdu_func_slow_raw.lib
+	@if HANDOFF_DIR=$(HANDOFF_DIR) TRIAL_MODEL=$(HANDOFF_DIR)/work/fdu_func_slow_raw.lib TRIAL_DIR=$(HANDOFF_DIR)/trial_fault \
+	    $(OPENROAD) flow/trial_top.tcl > $(HANDOFF_DIR)/logs/trial_fault.log 2>&1; then \
+	    echo "handoff-trial-fault: FAIL, the trial passed a model with plain supply pins"; exit 1; fi
+	@grep '^trial: FAIL supply pin' $(HANDOFF_DIR)/logs/trial_fault.log \
+	    || { echo "handoff-trial-fault: FAIL, the trial failed without naming a supply pin"; exit 1; }
+	@echo "handoff-trial-fault: the trial failed on the raw model as it must"
 
 # Scan chains traced in the final database
 $(FLOW_DIR)/reports/scan_chains.txt: $(FLOW_DIR)/fdu_final.odb scripts/scan_chains.py
@@ -449,7 +473,7 @@ endif
 	    if $(MAKE) -n $$check > /dev/null 2>&1; then $(MAKE) $$check NETLIST=$(FLOW_DIR)/fdu_final.v || status=1; \
 	    else echo "signoff: no target $$check, so it is not run"; status=1; fi; \
 	done; \
-	$(MAKE) handoff handoff-check handoff-check-selftest handoff-sums || status=1; \
+	$(MAKE) handoff handoff-check handoff-check-selftest handoff-trial handoff-trial-fault handoff-sums || status=1; \
 	exit $$status
 
 # Release: the same build and checks as make signoff, with sign-off's
