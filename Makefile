@@ -432,7 +432,7 @@ ci-function:
 
 # The test command of the README
 .PHONY: ci
-ci: model-check ci-function trace-check trace-check-fault trace-bench-fault xcheck xcheck-fault ci-eco ci-flow
+ci: model-check ci-function trace-check trace-check-fault trace-bench-fault xcheck xcheck-fault drc-markers-selftest ci-eco ci-flow
 
 # The ECO revision's function checks, trace check and the faults of its bench's own checks
 .PHONY: ci-eco
@@ -541,6 +541,9 @@ endif
 	    || { tail -20 $(DRC_DIRECT_DIR)/klayout.log; echo "drc-extra-direct: klayout failed"; exit 1; }; \
 	echo "drc-extra-direct: klayout ran $$(( $$(date +%s) - start )) s" | tee $(DRC_DIRECT_DIR)/time.txt
 	$(PYTHON_EXE) scripts/drc_markers.py $(DRC_DIRECT_DIR)/extra.lyrdb $(DRC_DIRECT_DIR)/klayout.log
+.PHONY: drc-markers-selftest
+drc-markers-selftest:
+	$(PYTHON_EXE) scripts/drc_markers.py --self-test
 
 .PHONY: clean-flow
 clean-flow:
