@@ -313,6 +313,14 @@ pin of the LEF is a timing pin of the model, where a LEF pin is missing from the
 input delay and unconstrained endpoints at ``u_fdu/core_rst_n`` and ``u_fdu/out_rst_n``, because
 the constraints time the resets by a maximum delay from the port alone.
 
+The trial's clocks are ideal at the top. Without the reference pins every port delay then counts
+from the clock edge at the port, about one insertion delay (2.2 ns for ``core_clk`` at the slow
+corner) earlier than the block's port budgets assume. The trial therefore shows hold misses at the
+inputs (worst -1.408 ns at slow in ``func``) and setup slack that is larger by the same amount. In
+the chip you must balance your clock tree so that the registers that launch into the block and
+capture from it see the block's insertion delay, which the model gives as ``max_clock_tree_path``
+and ``min_clock_tree_path``. The port figures are then those that the block was signed off with.
+
 Accuracy of the timing models
 -----------------------------
 
