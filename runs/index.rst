@@ -80,3 +80,12 @@ standard-cell area without macros.
      - 0
      - 0
      - 0.933
+   * - 008
+     - ab38117
+     - the kit's extra DRC rules on the GDS of runs 005 and 006 (PASS, 862 rules, both revisions)
+     - -
+     - -
+     - -
+     - -
+     - 0 (862 rules)
+     - -
