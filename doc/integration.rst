@@ -280,10 +280,12 @@ revisions.
      - 2.507 ns
      - 0.267 to 0.299 pF
 
-Because the arcs carry no on-chip variation, the block's share of it at the ports is covered by the
-block's own sign-off, which holds every port to its budget in the Port timing section with a 5%
-derate. A chip that meets those budgets needs no further margin for it. The chip's own derate and
-clock uncertainty apply to the model as to any cell.
+The arcs carry no on-chip variation. The block's own sign-off holds every port to its budget in the
+Port timing section with a 5% derate, so a chip that meets those budgets needs no further margin
+for the block's share. A chip timed against the model alone does not see that share. Under the
+derate the block has up to 201 ps less slack at its ports than the model shows at the slow corner
+(see Accuracy of the timing models), so you must either hold the port budgets or add that margin.
+The chip's own derate and clock uncertainty apply to the model as to any cell.
 
 ``make handoff-check``, with ``REVISION=eco`` for the ECO revision, checks that the views agree
 with each other and with the specification. Every view must be present and not empty. The LEF, each
