@@ -283,7 +283,7 @@ revisions.
 The arcs carry no on-chip variation. The block's own sign-off holds every port to its budget in the
 Port timing section with a 5% derate, so a chip that meets those budgets needs no further margin
 for the block's share. A chip timed against the model alone does not see that share. Under the
-derate the block has up to 201 ps less slack at its ports than the model shows at the slow corner
+derate the block has up to 202 ps less slack at its ports than the model shows at the slow corner
 (see Accuracy of the timing models), so you must either hold the port budgets or add that margin.
 The chip's own derate and clock uncertainty apply to the model as to any cell.
 
@@ -372,7 +372,7 @@ the output wire that the block times as a resistive network, which moves a few p
 
 The worst differences, model minus block in ps with the port, are below. A positive figure means
 that the model shows more slack than the block. The figures come from ``make handoff-check`` and
-``make handoff-check REVISION=eco`` on the views built from commit ab38117.
+``make handoff-check REVISION=eco`` on the views that run 009 built from commit f3f1dc7, release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -386,9 +386,9 @@ that the model shows more slack than the block. The figures come from ``make han
    * - base
      - ``func``
      - slow
-     - +1.5 (``beam_data[16]``, clock-to-output max)
-     - +40.8 (``out_rst_n``, setup)
-     - +179.8 (``elem_data[4]``, setup)
+     - +1.4 (``beam_data[10]``, clock-to-output max)
+     - +41.3 (``out_rst_n``, setup)
+     - +180.4 (``elem_data[4]``, setup)
    * - base
      - ``func``
      - typical
@@ -399,14 +399,14 @@ that the model shows more slack than the block. The figures come from ``make han
      - ``func``
      - fast
      - +1.4 (``beam_data[16]``, clock-to-output max)
-     - +11.8 (``out_rst_n``, setup)
-     - +83.4 (``elem_data[4]``, setup)
+     - +11.7 (``out_rst_n``, setup)
+     - +83.1 (``elem_data[4]``, setup)
    * - base
      - ``shift``
      - slow
-     - +1.5 (``beam_data[16]``, clock-to-output max)
-     - +40.8 (``out_rst_n``, setup)
-     - +200.8 (``core_rst_n``, setup)
+     - +1.4 (``beam_data[10]``, clock-to-output max)
+     - +41.3 (``out_rst_n``, setup)
+     - +201.5 (``core_rst_n``, setup)
    * - base
      - ``shift``
      - typical
@@ -416,15 +416,15 @@ that the model shows more slack than the block. The figures come from ``make han
    * - base
      - ``shift``
      - fast
-     - +1.4 (``beam_data[16]``, clock-to-output max)
-     - +11.8 (``out_rst_n``, setup)
-     - +83.4 (``elem_data[4]``, setup)
+     - +1.4 (``beam_data[10]``, clock-to-output max)
+     - +11.7 (``out_rst_n``, setup)
+     - +83.1 (``elem_data[4]``, setup)
    * - eco
      - ``func``
      - slow
-     - +1.5 (``beam_data[16]``, clock-to-output max)
-     - +40.8 (``out_rst_n``, setup)
-     - +179.8 (``elem_data[4]``, setup)
+     - +1.4 (``beam_data[10]``, clock-to-output max)
+     - +41.2 (``out_rst_n``, setup)
+     - +180.4 (``elem_data[4]``, setup)
    * - eco
      - ``func``
      - typical
@@ -435,14 +435,14 @@ that the model shows more slack than the block. The figures come from ``make han
      - ``func``
      - fast
      - +1.4 (``beam_data[16]``, clock-to-output max)
-     - +11.8 (``out_rst_n``, setup)
-     - +83.4 (``elem_data[4]``, setup)
+     - +11.7 (``out_rst_n``, setup)
+     - +83.2 (``elem_data[4]``, setup)
    * - eco
      - ``shift``
      - slow
-     - +1.5 (``beam_data[16]``, clock-to-output max)
-     - +40.8 (``out_rst_n``, setup)
-     - +201.0 (``core_rst_n``, setup)
+     - +1.4 (``beam_data[10]``, clock-to-output max)
+     - +41.3 (``out_rst_n``, setup)
+     - +201.7 (``core_rst_n``, setup)
    * - eco
      - ``shift``
      - typical
@@ -453,8 +453,8 @@ that the model shows more slack than the block. The figures come from ``make han
      - ``shift``
      - fast
      - +1.4 (``beam_data[16]``, clock-to-output max)
-     - +11.8 (``out_rst_n``, setup)
-     - +83.4 (``elem_data[4]``, setup)
+     - +11.7 (``out_rst_n``, setup)
+     - +83.2 (``elem_data[4]``, setup)
 
 Under the model conditions every figure agrees within 1.5 ps. The other two columns are explained
 offsets, not errors of the model.
@@ -462,16 +462,17 @@ offsets, not errors of the model.
 The drive column shows the driving cells of the resolved constraints. The model was written for an
 ideal edge at every pin, so it cannot follow the slower edge of an ``sg13g2_buf_8`` on a clock port
 or of an ``sg13g2_buf_2`` on a data port. The block's clock trees then start later than the model
-assumes. At the slow corner, in ``func`` on the base revision, the model shows up to 35 ps more
-maximum slack and up to 35 ps less minimum slack at the outputs, up to 16 ps less setup slack and up
-to 17 ps more hold slack at the data inputs, and up to 41 ps more setup slack at the reset inputs,
-whose long nets slow the edge most. At the fast corner the offsets are below 12 ps. Where the
+assumes. At the slow corner the model shows up to 41 ps more setup slack than the block, at the
+reset inputs, whose long nets slow the edge most. At the fast corner the offsets are below 12 ps.
+On the views of commit ab38117 the output offsets in ``func`` at slow were up to 35 ps, more
+maximum slack and less minimum slack in the model. Where the
 model shows more slack than the block, add that offset to your own margin at the block's ports, or
 time the block flat.
 
 The derate column is the 5% on-chip variation of the constraints, which ``write_timing_model`` sets
-aside. It reaches 201 ps at the slow corner, on the reset and element stream inputs with their long
-paths to the registers. The block's own sign-off covers it, as the section above says.
+aside. It reaches 202 ps at the slow corner, on the reset and element stream inputs with their long
+paths to the registers. The block's own sign-off covers it at the port budgets, as the section
+above says.
 
 In ``func`` the maximum delay set on ``core_rst_n`` and ``out_rst_n`` also ends at one gate input
 whose output the mode's constant inputs hold, with no clock there. A cell model cannot hold such an end, so the

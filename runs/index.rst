@@ -89,3 +89,12 @@ standard-cell area without macros.
      - -
      - 0 (862 rules)
      - -
+   * - 009
+     - f3f1dc7
+     - make release of both revisions from a clean clone, release 1.0 (PASS, PASS under --release)
+     - +0.262
+     - 0
+     - +0.036 (fast)
+     - 0
+     - 0
+     - 0.933

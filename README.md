@@ -11,16 +11,31 @@ The specification is [doc/plan.rst](doc/plan.rst) with [doc/interface.rst](doc/i
 The picture is the routed block: corner-turn banks in the west column, weight macros in a north and
 a south row, the output FIFO at the east edge, and the lanes in the centre band.
 
+## Release 1.0
+
+Release 1.0 is commit f3f1dc7. Tags do not travel with the checkout, so the hash names it. Run 009,
+`make release` from a clean clone of that commit with an empty build folder, rebuilt both revisions
+from the RTL and gave `SIGNOFF PASS` under sign-off's release bars for each, with the `goals` check
+passing the outline:
+
+    SIGNOFF PASS fdu: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS fdu_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+It took 1 h 47 min of wall time. Every figure that sign-off records equals run 007's. The RTL is
+frozen at commit 508451b, and the ECO revision is built on the base's routed database.
+
+A release of over 10,000 cells leaves the kit's extra DRC rules out of sign-off. Run 008 ran them
+with `make drc-extra` on both revisions' GDS, and all 862 rules finished with no marker. Run 009
+rebuilt the same layouts, whose GDS files differ from the checked ones only in their time stamps.
+
 ## Targets and results
 
-Both revisions are signed off. The base revision gave `SIGNOFF PASS` on run 005, a clean rebuild
-of commit 4965f9c (RTL frozen at commit 508451b). The ECO revision, which allows a weight write only
-at the start of a weight group, gave `SIGNOFF PASS` on run 006, built on run 005's routed database by
-the ECO stage of commit 1a1fff8. Run 007, `make signoff` from a clean clone of commit 4c46e2c,
-repeated both passes with the same figures. Slacks are the worst over both modes
-at the stated corner.
+The figures below come from run 009 on commit f3f1dc7, the release. The same figures were first
+signed off on run 005 (base, commit 4965f9c) and run 006 (the ECO revision, which allows a weight
+write only at the start of a weight group, commit 1a1fff8), and run 007 repeated them from a clean
+clone of commit 4c46e2c. Slacks are the worst over both modes at the stated corner.
 
-| Target | Limit | Base, run 005 | ECO, run 006 | Source |
+| Target | Limit | Base | ECO | Source |
 |---|---|---|---|---|
 | Setup slack, `core_clk` 8.333 ns, 250 ps uncertainty, 5% OCV | >= 0 | +0.262 ns (slow) | +0.262 ns (slow) | sign-off `slack` |
 | Setup slack, `out_clk` 10 ns, 300 ps uncertainty | >= 0 | met | met | sign-off `slack` |
@@ -30,50 +45,99 @@ at the stated corner.
 | Port budgets (3.75, 4.2, 4.5, 4.0 ns) | met | met | met | sign-off `sdc`, `slack`, `clocks` |
 | Static IR drop, each rail | <= 3% | 0.067% (block alone, fed at every TopMetal1 strap) | 0.067% | sign-off `ir` |
 | Utilization, 1.6:1 outline | 53% | 52.5% | 52.5% | sign-off `placement` |
-| Die area | | 2,455.20 x 1,546.02 um = 3,795,788 um2 | same | sign-off |
+| Die area, the outline fixed at RTL freeze | <= 3,795,800 um2 | 2,455.20 x 1,546.02 um = 3,795,788 um2 | same | sign-off `goals` |
 | Cells (the specification's ceiling) | <= 64,000 | 41,776 logic cells synthesized, 56,676 placed | 56,704 placed | sign-off `size`, `placement` |
 | ECO: cells added or moved, frozen base | <= 200 | | 28 added, 0 moved | sign-off `frozen` |
 | ECO: equivalence with the ECO RTL | proved | | proved | sign-off `equiv` |
 | Frame cycles, sustained workload | <= 4,096 | 4,096 | 4,096 | bench `workload` |
 | Routing layers | Metal1 to Metal5, supply on TopMetal1 | met | met | sign-off `routing`, `grid` |
-| DRC (kit's main rules), LVS | clean | 0 markers, 12 of 12 | 0 markers, 12 of 12 | sign-off `drc`, `lvs` |
+| DRC, the kit's main rules, and LVS | clean | 0 markers, 12 of 12 | 0 markers, 12 of 12 | sign-off `drc`, `lvs` |
+| DRC, the kit's extra rules (run 008) | clean | 0 markers on 862 rules | 0 markers on 862 rules | `make drc-extra` |
 | Coverage | 90% lines and branches | 99.1%, 98.7% | 99.1%, 98.7% | sign-off `coverage` |
 | Mutants caught | 85% of 30, 70% of 20 | 86.7%, 95% | 90%, 95% | sign-off `mutants` |
 | Power on the sustained workload | | 61.34 mW | 61.35 mW | sign-off `power` |
 | Scan shift, 8 chains | every chain returns its pattern | 8 of 8, 6,058 flops | 8 of 8, 6,059 flops | `make scan-sim` |
 | No unknown control output after reset | none | none, RTL and final netlist | none, final netlist | `make xcheck` |
 
+## Hand-off views
+
+`make handoff` builds each revision's views in `build/handoff/base` or `build/handoff/eco`. The
+integration notes, [doc/integration.rst](doc/integration.rst), say how to use them and what each one
+leaves out. `make handoff-check` holds the views to each other, to the final layout and to the
+block's own timing, and `make handoff-check-selftest` shows it failing on damaged copies.
+`make handoff-trial` reads the LEF and one model into a trial top in OpenROAD with the block placed
+as a macro.
+
+| View | Contents |
+|---|---|
+| `fdu.gds` | layout, as streamed by the flow |
+| `fdu.lef` | abstract with every used layer blocked, and antenna figures on every signal pin |
+| `fdu.v`, `fdu_pg.v` | final netlist, without and with supply connections |
+| `fdu_func.sdc`, `fdu_shift.sdc` | constraints of each mode, resolved on the layout |
+| `fdu_<mode>_<corner>.lib` | timing model of each mode at slow, typical and fast, with supply pins and port limits |
+| `fdu_<corner>.spef` | parasitics at slow, typical and fast |
+
+The sha256 of each view as run 009 built it:
+
+| View | Base | ECO |
+|---|---|---|
+| `fdu.gds` | `444e8edb226d490554a86344a4bda6bce5afdbf1ec432ff48f2610d620e5ac0c` | `05a780a003a16aa5865cc38755144c3300f34b31510285f1a6ab900cf4e745f0` |
+| `fdu.lef` | `cc3698a1f0d5c3f4ab78433e99a08da83897b232c7ebfbf52d65fc06ea329906` | `cc3698a1f0d5c3f4ab78433e99a08da83897b232c7ebfbf52d65fc06ea329906` |
+| `fdu.v` | `7ed4312cf87a963cb469362c32b0fc0487366c47902f6089dbd7572d12a38566` | `dd768d3a4f3db1c2122c72c1c5322e15a3debe4a118b58cbda6a642f25a1426e` |
+| `fdu_pg.v` | `588bf65db95e8be0f65f9b686b6fd9093cf8454c4dbf856de8215df511bd8fd6` | `052fe88fcb20bc5da1abf2a180aa7e0cb44cc61ddd254462fdd7e342759a97e9` |
+| `fdu_func.sdc` | `0fa991bf667d9b2957ba2d4fd7c0a0675371f25fe124d69e339986c9a5deaf14` | `0fa991bf667d9b2957ba2d4fd7c0a0675371f25fe124d69e339986c9a5deaf14` |
+| `fdu_shift.sdc` | `8b676ae2c9fe48b498dd044d00e979e5f2a3421d78b4b6b2e45ade0877c3e193` | `8b676ae2c9fe48b498dd044d00e979e5f2a3421d78b4b6b2e45ade0877c3e193` |
+| `fdu_func_slow.lib` | `4970eeab71b4610321a008d0269abbe7028a7b39a16a28ed15b2024857ef01bc` | `46c2660b644dc2722706e02b396004b8be8e70f1cac7a37fff2125c63ce70cb4` |
+| `fdu_func_typical.lib` | `408ab5de3a75cad323052725c16f03da73dfd3344bf77522cd7002f4c9b5f1af` | `807a82ed9ac1f736c5939e61c87ac0b8cf55fb05bd5ce5a97e3cfd93898d5479` |
+| `fdu_func_fast.lib` | `98004a1b65049b15b32f54ae45788d64013669ddcfc5ee611447cf443ee1ca4d` | `f68fa510ee5080f7766a174a60f0a689c5829f85dee664869d22318b72478e67` |
+| `fdu_shift_slow.lib` | `e06e9d17e89698b570c47f1f040b322ad2de96a7f30ed4bda0435761ef414840` | `1a350332b51bfbf1db91ce3523aa797d7c148e6fd75340fb0e18e1d3b08106d1` |
+| `fdu_shift_typical.lib` | `e72f04f711e3e256592017d8e73c6609e276e248ddaaed1c47ec87f104d0edf4` | `212597f72b5c2179c127522f1f66c5b8d555a303897ee6614212616d78896119` |
+| `fdu_shift_fast.lib` | `3d83311c5144d5e1cee20742097c7afda3085b42557ac420b2d5654847b28c51` | `9456f8681d0566bed46c8b6fb335bdbab838bc9d558ce93b8fddb14ef232156b` |
+| `fdu_slow.spef` | `3f5e9c859318db7b117d2927728a894fb9c1cd6731078b07ed594c695fcac3b4` | `a6b678f04e59f01ce83238e62d5534c7b78e40590d5d3a52eb497da3fc659bb0` |
+| `fdu_typical.spef` | `a8ee652070f6d041c8be836400073b00136f5683be8e70c994154150bfd7ff71` | `ae35ad3c773fd361095ed6883d882e230a4b7682e8cd7b7205361684124fb3f1` |
+| `fdu_fast.spef` | `fd4ff555523ea89bc7c9d99d734059ae9bf5c8dd9ffc2f3f904351abc3c37c24` | `94d29695be5772cee1127aa48ed30511769cb40c2701f70e40096831c29f291b` |
+
+The GDS carries the time of its writing, so a rebuild gives the same layout with another sha256.
+The two revisions' LEF and constraints are the same, because the ECO changed nothing at the edge.
+
 ## Status
 
 Closed: the specification, the reference model, the RTL (frozen at commit 508451b), the
 self-checking testbench with twelve runs, the constraints for `func` and `shift`, the flow to GDS
-with scan, clock trees, routing and a scripted clock ECO, the base revision's sign-off, the ECO
-revision (its RTL and testbench patches in `eco/`, its own reference trace, its script on the frozen
-base database, and its sign-off), and the hand-off views of both revisions (`make handoff`).
+with scan, clock trees, routing and a scripted clock ECO, the ECO revision (its RTL and testbench
+patches in `eco/`, its own reference trace and its script on the frozen base database), sign-off
+of both revisions under the release bars (run 009), the kit's extra DRC rules on both revisions
+(run 008), and the hand-off views of both revisions with antenna data, supply pins, port limits and
+a check of each model against the block.
 
-Open and known: the kit's extra DRC rules were left out of the sign-off runs of both revisions, as
-sign-off does at a release of over 10,000 cells, because they run for hours on this die.
-`make drc-extra` (and `make drc-extra REVISION=eco`) runs sign-off's `drc` check with them. On the
-base (commit 05ff806) the main rules and the well rules passed, and the extra rules failed by
-sign-off's time-out: `klayout had not finished after 180 minutes`. No marker was reported and none
-was ruled out. The ECO revision's run was stopped before its time-out, so the extra rules are open for
-both revisions. The
-static drop is the block's own with ideal supplies at its TopMetal1 straps, and the chip's grid drop
-adds to it. The RTL's assertions are not disabled during reset. The testbench's known weaknesses,
-for both revisions, are listed in the plan's Verification section. The timing models in the
-hand-off carry no on-chip variation and list the supplies as plain pins (see the integration notes).
-[signoff/pending](signoff/pending) is empty.
+Open and known:
 
-The first release, whose port trace on the sustained workload every later base RTL must repeat, is
-commit 63344ca. The base RTL has not changed since. The ECO's reference trace comes from the ECO
-RTL as first landed.
+- The static drop is the block's own, with ideal supplies at its TopMetal1 straps. The chip's grid
+  drop adds to it.
+- The timing models carry no on-chip variation. At the slow corner the block under its 5% derate
+  has up to 202 ps less slack at its ports than the model shows, and the models' ideal edges
+  leave out up to 41 ps of the specified drive (run 009, `make handoff-check`). The integration
+  notes say how to hold that margin.
+- Sign-off does not check density and does not look inside the kit's SRAM macros.
+- The hand-off check measures the LEF's antenna figures again from the final DEF, which is written
+  from the same database, so it is a second reading of the same data rather than an independent
+  source. No chip-level route has used the figures yet.
+- The RTL's assertions are not disabled during reset.
+- The testbench's known weaknesses, and the mutants that survive, are listed for both revisions
+  in the plan's Verification section.
+- [signoff/pending](signoff/pending) is empty.
+
+The first release of the RTL, whose port trace on the sustained workload every later base RTL must
+repeat, is commit 63344ca. The base RTL has not changed since. The ECO's reference trace comes from
+the ECO RTL as first landed.
 
 ## Tools
 
 The project needs the installed `signoff` command, which is its sign-off, and Yosys (with
 `read_slang`), OpenROAD, Verilator, Icarus Verilog, KLayout and Python 3, with the IHP SG13G2 kit
 in `$PDK_ROOT`. Only `SIGNOFF PASS` from `signoff run signoff/fdu.toml` (base) and
-`signoff run signoff/fdu_eco.toml` (ECO) counts as signed off.
+`signoff run signoff/fdu_eco.toml` (ECO) counts as signed off, and a release needs it under
+`--release`.
 
 ## Test command
 
@@ -81,7 +145,7 @@ in `$PDK_ROOT`. Only `SIGNOFF PASS` from `signoff run signoff/fdu.toml` (base) a
 
 It runs `make ci`: the reference model's own test, sign-off's lock, design, bench, coverage and
 mutant checks, the first release's trace check with its checks on an altered trace, the four-state
-check with its fault, the same function and trace checks for the ECO revision with the faults of
+check with its fault, the DRC marker count's self-test, the same function and trace checks for the ECO revision with the faults of
 its testbench's own checks, and the flow through placement with the floorplan check and
 `signoff run --early` on the placed database.
 
@@ -94,10 +158,14 @@ its testbench's own checks, and the flow through placement with the floorplan ch
 | `make flow` | synthesis to detailed placement, timing, drop and picture, in `build/flow` |
 | `make gds` | the routed block, its final database, netlist, SPEF and GDS |
 | `make handoff` | the base revision's hand-off views in `build/handoff/base`: GDS, LEF, netlists, SDC for each mode, Liberty for each mode and corner, SPEF for each corner; with `REVISION=eco`, the ECO revision's in `build/handoff/eco` |
-| `make handoff-check` | checks that the hand-off views agree in ports, outline, clocks and arcs; `make handoff-check-selftest` shows it failing on damaged copies |
+| `make handoff-check` | checks that the hand-off views agree in ports, outline, clocks, arcs, supplies, limits and antenna figures, and times each model against the block; `make handoff-check-selftest` shows it failing on damaged copies |
+| `make handoff-trial` | the LEF and the `func` slow model in a trial top, with the block as a macro; `make handoff-trial-fault` shows it failing on a model with plain supply pins |
 | `make REVISION=eco gds` | the ECO revision: its RTL copy, its synthesis for the equivalence proof, and the ECO stage on the base's routed database, in `build/eco` |
 | `make eco-bench` | every bench run of the ECO revision |
-| `make signoff` | both revisions from a clean checkout to GDS, each sign-off run, the project's own checks and the hand-off views (1 h 35 min in run 007) |
+| `make signoff` | both revisions from a clean checkout to GDS, each sign-off run, the project's own checks and the hand-off views with their checks (1 h 35 min in run 007) |
+| `make release` | the same with sign-off's release bars (1 h 47 min in run 009) |
+| `make drc-extra` | sign-off's `drc` check with the kit's extra rules, on 8 cores, for one revision (3 h 14 min on the base in run 008) |
+| `make drc-extra-direct` | the kit's full deck run directly in KLayout, in deep or tiled mode, as a stand-in where sign-off cannot finish |
 | `make ci` | the test command |
 
 Each flow stage reruns only when the content of its inputs changes. `THREADS` sets the thread count
@@ -115,7 +183,7 @@ Each flow stage reruns only when the content of its inputs changes. `THREADS` se
 | `designs/` | the ECO revision's design description for sign-off |
 | `constraints/` | SDC for `func` and `shift` |
 | `flow/` | OpenROAD and Yosys stages |
-| `scripts/` | floorplan, clock, scan-chain and hand-off checks, and the phase table generator |
+| `scripts/` | floorplan, clock, scan-chain, hand-off and DRC marker checks, the hand-off's model and antenna scripts, and the phase and DRC rule table generators |
 | `signoff/` | sign-off configuration, the specification's limits and the open items |
-| `doc/` | plan, interface and design review |
+| `doc/` | plan, interface, design review and integration notes |
 | `runs/` | run table and records |
