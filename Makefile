@@ -54,7 +54,7 @@ define run
 	echo "$(1) $$(( $$(date +%s) - start )) s" | tee -a $(FLOW_DIR)/logs/times.txt
 endef
 
-.PHONY: FORCE synth scan floorplan pins macros pdn place stitch detail cts groute route eco final gds layout-picture routed-timing scan-chains timing ir congestion picture flow
+.PHONY: FORCE synth scan floorplan pins macros pdn place spares stitch detail cts groute route eco final gds layout-picture routed-timing scan-chains timing ir congestion picture flow
 FORCE:
 
 # Synthesis
@@ -107,11 +107,18 @@ $(FLOW_DIR)/6_place.odb: $(FLOW_DIR)/stamps/place.sha
 	$(call run,place,INPUT_DB=$(FLOW_DIR)/5_pdn.odb $(OPENROAD) flow/place.tcl)
 place: $(FLOW_DIR)/6_place.odb
 
+# Spare cell islands, placed before the chains are stitched and the tree is built
+$(FLOW_DIR)/stamps/spares.sha: $(FLOW_DIR)/6_place.odb FORCE
+	@$(STAMP) $@ flow/spares.py $(FLOW_DIR)/6_place.odb $(OPEN)
+$(FLOW_DIR)/6_spares.odb: $(FLOW_DIR)/stamps/spares.sha
+	$(call run,spares,INPUT_DB=$(FLOW_DIR)/6_place.odb $(OPENROAD) -python flow/spares.py)
+spares: $(FLOW_DIR)/6_spares.odb
+
 # Scan chains stitched by location
-$(FLOW_DIR)/stamps/stitch.sha: $(FLOW_DIR)/6_place.odb FORCE
-	@$(STAMP) $@ flow/stitch.py $(FLOW_DIR)/6_place.odb $(OPEN)
+$(FLOW_DIR)/stamps/stitch.sha: $(FLOW_DIR)/6_spares.odb FORCE
+	@$(STAMP) $@ flow/stitch.py $(FLOW_DIR)/6_spares.odb $(OPEN)
 $(FLOW_DIR)/6_stitch.odb: $(FLOW_DIR)/stamps/stitch.sha
-	$(call run,stitch,INPUT_DB=$(FLOW_DIR)/6_place.odb $(OPENROAD) -python flow/stitch.py)
+	$(call run,stitch,INPUT_DB=$(FLOW_DIR)/6_spares.odb $(OPENROAD) -python flow/stitch.py)
 stitch: $(FLOW_DIR)/6_stitch.odb
 
 # Design repair and detailed placement
@@ -356,6 +363,13 @@ scan-chains-selftest: $(FLOW_DIR)/fdu_final.odb
 	@grep 'scan: FAIL' $(FLOW_DIR)/logs/scan_chains_selftest.log | head -3
 	@echo "scan-chains-selftest: a cut chain failed, as it must"
 
+# Spare islands: mix, ties, flops on the tree and in the chains, reach
+.PHONY: check-spares check-spares-selftest
+check-spares: $(FLOW_DIR)/fdu_final.odb
+	$(OPENROAD) -python scripts/check_spares.py $(FLOW_DIR)/fdu_final.odb $(FLOW_DIR)/reports/spares.txt --revision $(REVISION)
+check-spares-selftest: $(FLOW_DIR)/fdu_final.odb
+	$(OPENROAD) -python scripts/check_spares.py $(FLOW_DIR)/fdu_final.odb $(FLOW_DIR)/reports/spares_selftest.txt --self-test
+
 # Clock insertion and skew over registers and macro clock pins, each mode and corner
 .PHONY: check-clocks check-clocks-selftest
 check-clocks: $(FLOW_DIR)/fdu_final.odb
@@ -443,7 +457,7 @@ ci-eco: eco-function eco-trace-check eco-trace-check-fault eco-trace-bench-fault
 # routed database and its own copy of the sources.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
-OWN_CHECKS := check-clocks check-clocks-selftest scan-chains scan-chains-selftest
+OWN_CHECKS := check-clocks check-clocks-selftest scan-chains scan-chains-selftest check-spares check-spares-selftest
 LATER_CHECKS := scan-sim scan-sim-fault xcheck xcheck-fault
 ifeq ($(REVISION),eco)
 SIGNOFF_NAME := fdu_eco
@@ -550,4 +564,6 @@ clean-flow:
 	rm -rf $(FLOW_DIR)
 
 -include tb/tb.mk
+-include flow/release.mk
+-include flow/xor.mk
 -include eco/eco.mk

@@ -361,8 +361,9 @@ so these channels carry every vertical route. Halos are set for each macro and n
 by 90 degrees.
 
 The element stream enters on the west edge, centred, the beam stream leaves on the east edge, frame
-sync enters on the north edge and the test ports on the south edge. The placement leaves room next to
-``fdu_advance`` and its register copies for the ECO's cells.
+sync enters on the north edge and the test ports on the south edge. The placement pads
+``fdu_advance`` and its register copies, which keeps their neighbourhood loose for the spare islands
+of the next section.
 
 Power
 -----
@@ -382,6 +383,109 @@ and one holds the ``out_clk`` registers. No chain mixes clocks or ends on a sync
 stage. In ``test_mode`` the reset synchronizers pass the reset pins straight through. In ``shift``
 mode the constraints hold ``scan_en`` and ``test_mode`` at 1, and both clocks run at 50 MHz. The scan
 ports stand in the RTL, with ``scan_out`` driven low until the chains are stitched.
+
+Spare cells
+-----------
+
+The base carries islands of spare cells, so that a later change to the function can be made on the
+metal and via masks alone. The ECO revision is such a change (see the next section). An island is a
+small group of cells placed together, with every input tied low and every output left unread.
+
+.. list-table:: One island
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Use
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 2 each
+     - general logic
+   * - ``sg13g2_nand3_1``, ``sg13g2_nand4_1``, ``sg13g2_nor4_1``
+     - 1 each
+     - wide AND and OR, compares
+   * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - 1 each
+     - AND-OR and OR-AND terms
+   * - ``sg13g2_xor2_1``, ``sg13g2_xnor2_1``
+     - 1 each
+     - compares and parity
+   * - ``sg13g2_mux2_1``
+     - 1
+     - selects and register hold paths
+   * - ``sg13g2_inv_1``
+     - 2
+     - polarity
+   * - ``sg13g2_buf_2``
+     - 1
+     - fanout and long nets
+   * - ``sg13g2_dlygate4sd3_1``
+     - 1
+     - hold repair
+   * - ``sg13g2_sdfrbpq_1``
+     - 1
+     - new register, the block's own scan flop
+   * - ``sg13g2_antennanp``
+     - 1
+     - antenna repair on a rewired net
+   * - ``sg13g2_tielo``
+     - 5
+     - input ties, at most 8 loads each
+
+An island holds 15 logic gates, one delay cell, one flop, one diode and five tie cells, 23 cells and
+266.7 um2. Hold can only be repaired on metal with cells that are already there, so each island
+keeps a delay cell, and a rewired net that breaks the antenna rule needs a diode close by.
+
+Islands stand on a regular grid of 13 by 8 points over the core, about 187 by 190 um apart, so that
+every standard cell is within 150 um of an island's centre. Grid points over a macro and its 15 um
+clearance are left out. A point is added at the first cell that no island reaches, until every cell
+is reached. A denser block of 4 by 3 islands, 70 um apart, is centred on the registers that the
+weight slot reads (``u_advance.early_*``, ``u_advance.weight_*`` and ``u_parser.weight_*``), where the
+advance control, the weight read stage and the logic of the weight macros' write enables meet. Grid
+points inside that block are left out.
+
+The block's expected change is the ECO of the requirements: about 40 to 80 gates and two flops in
+the advance loop. Twice the upper figure is 160 gates and four flops. The dense block alone holds
+180 logic gates, 12 flops and 12 delay cells within about 130 um of its centre, so that change can be
+built twice over from spares next to the advance logic.
+
+The stage ``flow/spares.py`` places the islands after global placement and before the chains are
+stitched, for these reasons:
+
+- Global placement stays as it was without spares, so the base's timing paths keep their shape.
+- The spare flops join ``core_clk`` before the tree is built, so they become sinks of the tree on
+  ordinary leaves, and the stitching puts them in the seven ``core_clk`` chains by location.
+- Detailed placement then legalizes the islands with every other cell.
+
+Each spare flop takes the reset of the nearest ``core_clk`` register, so it resets to 0 with the
+block and, with its data input tied low, stays at 0 in function mode. Its scan enable and scan input
+are stitched like every other flop, so it shifts like any chain member. The spare gates, diodes and
+tie cells, and the tie nets, are marked ``dont_touch``, so that repair and buffering never remove,
+resize or rebuffer them. The flops are left free, because a ``dont_touch`` flop stops the tree
+builder.
+
+At the first run the islands came to 95 (70 on the grid, 12 in the dense block and 13 added for
+reach), 2,185 cells and 25,338 um2. That is 3.1% of the 0.817 mm2 of standard cells at global
+placement, and about 2.6% of the routed block's standard cells, within the 2 to 3% that the
+requirements expect. The added grid points lie along the macros' edges, where a dropped grid point
+leaves cells more than 150 um away.
+
+A metal-only change connects spares as follows:
+
+#. Take each gate of the change from the nearest island with a free spare of that function, nearest
+   to the cells that drive its inputs.
+#. Move the spare's inputs from the tie net to the signals, and give its output a new net.
+#. Use a spare flop for each new register. Its data input moves from the tie to the next-state
+   logic, and its output net, which already carries the scan chain, gets the new loads. Its clock,
+   reset and scan connections stay.
+#. Where a new path misses hold, put a spare delay cell in series. Where a rewired net breaks the
+   antenna rule, connect a spare diode to it.
+#. Remove the wires of every net whose pins changed, the tie nets included, and route them again.
+   No cell is added, moved, resized or removed, fill included, and the tree is untouched.
+
+``make check-spares`` counts the islands and their mix in the final database, checks that every
+spare is still there with its master and ``dont_touch``, that every input is tied in the base, that
+every spare flop hangs on a leaf of the ``core_clk`` tree and shifts into a chain, and that every cell
+lies within 150 um of an island.
 
 ECO revision
 ------------

@@ -1,0 +1,217 @@
+# Spare cell islands
+import fnmatch
+import math
+import os
+
+import odb
+from openroad import Design, Tech
+
+tech = Tech()
+design = Design(tech)
+design.evalTclString("source flow/open.tcl")
+block = design.getBlock()
+database = block.getDataBase()
+micron = block.getDbUnitsPerMicron()
+flow_dir = os.environ["FLOW_DIR"]
+
+
+def setting(name):
+    return design.evalTclString(f"set ::{name}")
+
+
+def report(text):
+    print(f"spares: {text}", flush=True)
+
+
+def fail(text):
+    raise SystemExit(f"spares: FAIL {text}")
+
+
+def kind_of(master_name):
+    kind = master_name.removeprefix("sg13g2_")
+    if kind == setting("spare_tie").removeprefix("sg13g2_"):
+        return "tie"
+    return kind.rsplit("_", 1)[0] if kind[-2:] in ("_1", "_2") else kind
+
+
+def centre(inst):
+    box = inst.getBBox()
+    return (box.xMin() + box.xMax()) / 2 / micron, (box.yMin() + box.yMax()) / 2 / micron
+
+
+# Island mix from the settings
+words = setting("spare_mix").split()
+mix = [(database.findMaster(words[index]), int(words[index + 1])) for index in range(0, len(words), 2)]
+for master, _ in mix:
+    if master is None:
+        fail("a master of spare_mix is not in the library")
+tie_master = database.findMaster(setting("spare_tie"))
+tie_fanout = int(setting("spare_tie_fanout"))
+pitch = float(setting("spare_pitch"))
+reach = float(setting("spare_reach"))
+clearance = float(setting("spare_macro_clearance"))
+row_width = float(setting("spare_row_width"))
+report(f"mix of {sum(count for _, count in mix)} cells: "
+       + ", ".join(f"{count} {master.getName()}" for master, count in mix))
+
+# Clock, reset and supplies that the spare flops share with the registers
+core_clock = block.findBTerm("core_clk").getNet()
+core_registers = [iterm.getInst() for iterm in core_clock.getITerms()
+                  if iterm.getMTerm().getName() == "CLK" and iterm.getInst().findITerm("RESET_B") is not None]
+if not core_registers:
+    fail("no register with a reset hangs on core_clk")
+report(f"{len(core_registers)} registers with a reset on {core_clock.getName()}")
+power = block.findNet("VDD")
+ground = block.findNet("VSS")
+
+# Standard-cell area: everything placed but the macros
+cells = [inst for inst in block.getInsts() if not inst.getMaster().isBlock()]
+cell_area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in cells) / micron ** 2
+cell_points = [centre(inst) for inst in cells]
+macros = []
+for inst in block.getInsts():
+    if inst.getMaster().isBlock():
+        box = inst.getBBox()
+        macros.append((box.xMin() / micron - clearance, box.yMin() / micron - clearance,
+                       box.xMax() / micron + clearance, box.yMax() / micron + clearance))
+core = block.getCoreArea()
+core_box = (core.xMin() / micron, core.yMin() / micron, core.xMax() / micron, core.yMax() / micron)
+
+
+def free(x, y):
+    inside_core = core_box[0] <= x <= core_box[2] and core_box[1] <= y <= core_box[3]
+    return inside_core and not any(left <= x <= right and bottom <= y <= top for left, bottom, right, top in macros)
+
+
+# Regular grid over the core
+columns = math.ceil((core_box[2] - core_box[0]) / pitch)
+rows = math.ceil((core_box[3] - core_box[1]) / pitch)
+step_x = (core_box[2] - core_box[0]) / columns
+step_y = (core_box[3] - core_box[1]) / rows
+sites = []
+for row in range(rows):
+    for column in range(columns):
+        x = core_box[0] + (column + 0.5) * step_x
+        y = core_box[1] + (row + 0.5) * step_y
+        if free(x, y):
+            sites.append((x, y, "grid"))
+report(f"grid of {columns} x {rows} at {step_x:.1f} x {step_y:.1f} um, {len(sites)} islands off the macros")
+
+# Denser block around the registers that the weight slot reads
+patterns = setting("spare_dense_registers").split()
+dense_registers = [inst for inst in core_registers
+                   if any(fnmatch.fnmatchcase(inst.getName().replace("\\", ""), pattern) for pattern in patterns)]
+if not dense_registers:
+    fail("no register matches spare_dense_registers")
+dense_x = sum(centre(inst)[0] for inst in dense_registers) / len(dense_registers)
+dense_y = sum(centre(inst)[1] for inst in dense_registers) / len(dense_registers)
+dense_columns, dense_rows = (int(value) for value in setting("spare_dense_grid").split())
+dense_pitch = float(setting("spare_dense_pitch"))
+dense_sites = []
+for row in range(dense_rows):
+    for column in range(dense_columns):
+        x = dense_x + (column - (dense_columns - 1) / 2) * dense_pitch
+        y = dense_y + (row - (dense_rows - 1) / 2) * dense_pitch
+        if not free(x, y):
+            fail(f"dense island at {x:.0f} {y:.0f} falls on a macro")
+        dense_sites.append((x, y, "dense"))
+
+# Grid islands inside the dense block are left out
+sites = [site for site in sites
+         if min(math.hypot(site[0] - x, site[1] - y) for x, y, _ in dense_sites) > dense_pitch] + dense_sites
+report(f"{dense_columns} x {dense_rows} dense islands at {dense_pitch:.0f} um around {len(dense_registers)} registers "
+       f"centred at {dense_x:.0f} {dense_y:.0f}")
+
+
+# Add an island at the first cell that no island reaches, until all are reached
+def distance_to_sites(point):
+    return min(math.hypot(point[0] - x, point[1] - y) for x, y, _ in sites)
+
+
+added_for_reach = 0
+while True:
+    far = [point for point in cell_points if distance_to_sites(point) > reach]
+    if not far:
+        break
+    far.sort()
+    sites.append((far[0][0], far[0][1], "reach"))
+    added_for_reach += 1
+report(f"{added_for_reach} islands added so that every cell lies within {reach:.0f} um of one")
+
+
+# Cell locations snap to sites and rows
+def snap(x, y):
+    rows_list = block.getRows()
+    row = min(rows_list, key=lambda candidate: abs(candidate.getOrigin()[1] - y * micron))
+    site_width = row.getSite().getWidth()
+    origin_x = row.getOrigin()[0]
+    column = round((x * micron - origin_x) / site_width)
+    return origin_x + column * site_width, row.getOrigin()[1]
+
+
+def connect_supplies(inst):
+    for iterm in inst.getITerms():
+        if iterm.getSigType() == "POWER":
+            iterm.connect(power)
+        elif iterm.getSigType() == "GROUND":
+            iterm.connect(ground)
+
+
+# Build each island: cells in short rows from its lower left corner
+row_height = block.getRows()[0].getSite().getHeight() / micron
+spare_area = 0.0
+flop_count = 0
+for number, (x, y, origin) in enumerate(sites):
+    prefix = f"spare_i{number:03d}"
+    members = []
+    for master, count in mix:
+        for index in range(count):
+            inst = odb.dbInst_create(block, master, f"{prefix}_{kind_of(master.getName())}_{index}")
+            if inst is None:
+                fail(f"cannot create {prefix}_{kind_of(master.getName())}_{index}")
+            members.append(inst)
+
+    # Tie every input low, the flop's data included
+    inputs = [iterm for inst in members for iterm in inst.getITerms()
+              if iterm.isInputSignal() and iterm.getMTerm().getName() not in ("CLK", "RESET_B", "SCD", "SCE")]
+    ties = []
+    for index in range(math.ceil(len(inputs) / tie_fanout)):
+        tie = odb.dbInst_create(block, tie_master, f"{prefix}_tie_{index}")
+        tie_net = odb.dbNet_create(block, f"{prefix}_tie_net_{index}")
+        [iterm for iterm in tie.getITerms() if iterm.isOutputSignal()][0].connect(tie_net)
+        ties.append(tie_net)
+        members.append(tie)
+    for index, iterm in enumerate(inputs):
+        iterm.connect(ties[index // tie_fanout])
+    for tie_net in ties:
+        tie_net.setDoNotTouch(True)
+
+    # Spare flops on core_clk, with the reset of the nearest register
+    for inst in members:
+        if inst.findITerm("CLK") is None:
+            continue
+        nearest = min(core_registers, key=lambda register: math.hypot(centre(register)[0] - x, centre(register)[1] - y))
+        inst.findITerm("CLK").connect(core_clock)
+        inst.findITerm("RESET_B").connect(nearest.findITerm("RESET_B").getNet())
+        flop_count += 1
+
+    # Lay the island out in rows and keep the resizer off the gates
+    offset_x = 0.0
+    offset_y = 0.0
+    for inst in members:
+        width = inst.getMaster().getWidth() / micron
+        if offset_x + width > row_width:
+            offset_x = 0.0
+            offset_y += row_height
+        inst.setLocation(*snap(x - row_width / 2 + offset_x, y + offset_y))
+        inst.setPlacementStatus("PLACED")
+        connect_supplies(inst)
+        if inst.findITerm("CLK") is None:
+            inst.setDoNotTouch(True)
+        offset_x += width
+        spare_area += inst.getMaster().getWidth() * inst.getMaster().getHeight() / micron ** 2
+report(f"{len(sites)} islands, {flop_count} spare flops, {spare_area:.0f} um2 of spares, "
+       f"{100 * spare_area / cell_area:.2f}% of the {cell_area:.0f} um2 of standard cells")
+
+design.writeDb(os.path.join(flow_dir, "6_spares.odb"))
+report(f"wrote {flow_dir}/6_spares.odb")
