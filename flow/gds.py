@@ -60,5 +60,9 @@ orphans = [cell.name for cell in result.each_cell() if cell.name != top and cell
 if orphans:
     raise SystemExit(f"gds: {len(orphans)} cells stand outside the top, first {orphans[0]}")
 
-result.write(gds_file)
+# Write without time stamps, so that a rebuild gives the same bytes
+save_options = kdb.SaveLayoutOptions()
+save_options.format = "GDS2"
+save_options.gds2_write_timestamps = False
+result.write(gds_file, save_options)
 print(f"gds: {result.cells()} cells written to {gds_file}")

@@ -66,6 +66,36 @@ switch $step {
         if {![file exists $handoff_dir/fdu_$corner.spef] || [file size $handoff_dir/fdu_$corner.spef] == 0} {
             error "handoff: no parasitics extracted at $corner"
         }
+
+        # Replace the date of writing with a fixed one, because the date alone
+        # would make every rebuild's parasitics differ from the last
+        set spef_file $handoff_dir/fdu_$corner.spef
+        set source [open $spef_file r]
+        set target [open $spef_file.tmp w]
+        fconfigure $source -translation binary
+        fconfigure $target -translation binary
+        set dated 0
+        while {[gets $source line] >= 0} {
+            if {[string match {\*DATE *} $line]} {
+                puts $target {*DATE "00:00:00 Thursday January 1, 1970"}
+                set dated 1
+                break
+            }
+            puts $target $line
+            if {$line eq ""} {
+                break
+            }
+        }
+        if {!$dated} {
+            close $source
+            close $target
+            file delete $spef_file.tmp
+            error "handoff: no *DATE line in the header of $spef_file"
+        }
+        fcopy $source $target
+        close $source
+        close $target
+        file rename -force $spef_file.tmp $spef_file
     }
 
     constraints {
