@@ -491,55 +491,56 @@ ECO revision
 ------------
 
 The ECO revision is made on the base's routed database, which stays frozen with its clock tree, as
-the requirements ask. Its RTL is the base RTL with ``eco/rtl.patch`` applied to a copy in
+the requirements ask. It changes only metal and via masks, so the base can go to masks first and
+take the change later. Its RTL is the base RTL with ``eco/rtl.patch`` applied to a copy in
 ``build/eco``. The patch adds the register ``weight_read_group``, which marks the first step of a
 weight group at the weight read stage, the slot logic of the Weight slots section, and the revision
 field ``0x0002``.
 
-``flow/eco_weight_slot.py`` makes the same change on the routed database as a hand ECO. It finds
-every object by its RTL name, because registers keep their names through synthesis, and it changes
-the netlist in these steps:
+``flow/eco_weight_slot.py`` makes the same change on the routed database as a metal-only change on
+the spare islands. It finds every object by its RTL name, because registers keep their names through
+synthesis, and it changes the netlist in these steps:
 
-#. Remove the fill cells and start incremental global routing.
-#. Add the group-start register and its next-state logic beside the weight read stage, and the
-   group slot, idle slot and early-word logic, from the registers that the RTL names.
+#. Start incremental global routing. The fill stays, because no cell moves.
+#. Build the group-start register's next state, the group slot, the idle slot and the early-word
+   compare on spare gates, each taken from the nearest island with a free spare of its function.
+   The group-start register is the spare flop nearest the weight read stage, which already hangs on
+   a ``core_clk`` leaf and sits in a scan chain.
 #. Move the write-enable logic's input from ``weight_pending`` to the pending flag gated by the
    open slot. Only the loads whose logic reaches a weight macro's ``A_WEN`` move. The parser's own
    use of the flag stays, so that its clear still follows the writes.
 #. Gate bits 16 and 17 of the FIFO macro's write data with the selection of status word 1, ahead
-   of the hold cells at those pins.
-#. Place each new cell at the centre of the pins that it connects and legalize the new cells alone,
-   with every other cell locked.
-#. Clock the new register from the nearest ``core_clk`` leaf with room under the fanout limit of 8,
-   and insert it into the scan chain after the nearest advance control register.
-#. Take every signal that a new cell reads from a net of its buffer tree with room under the
-   fanout limit. Where no net has room, the net's scan data load moves behind a new buffer that the
+   of the hold cells at those pins, on spares of the islands beside the FIFO.
+#. Take every signal that a spare reads from a net of its buffer tree with room under the fanout
+   limit of 8. Where no net has room, the net's scan data load moves behind a spare buffer that the
    change shares.
-#. Route the touched nets again, repair antennas as the base does, and fill the rows again.
+#. Remove the wires of every net whose pins changed, the tie nets included, and route them again.
+   The change stops on any antenna violation, because it may not add a diode cell.
 
-.. list-table:: Cells added by the ECO
+.. list-table:: Spares used by the ECO
    :header-rows: 1
 
    * - Function
-     - Cells
+     - Spares
    * - Group-start register and its next state
-     - 1 scan flop, 2 ``or4``, 1 ``nor2``, 1 ``mux2``
+     - 1 scan flop, 2 ``nor4``, 1 ``nand2``, 1 ``inv``, 1 ``mux2``
    * - Group slot and idle slot
-     - 1 ``nand3``, 1 ``mux2``, 1 ``or4``, 1 ``or3``
+     - 2 ``nand3``, 1 ``mux2``, 1 ``nor4``, 2 ``inv``
    * - Early-word compare
-     - 8 ``xor2``, 1 ``xnor2``, 2 ``nor4``, 1 ``nor2b``, 1 ``and4``
+     - 4 ``xor2``, 5 ``xnor2``, 1 ``nor4``, 2 ``nand4``, 1 ``nor2``, 1 ``inv``
    * - Open slot and gated pending flag
-     - 1 ``o21ai``, 1 ``and2``
+     - 1 ``o21ai``, 1 ``nand2``, 1 ``inv``
    * - Revision field
-     - 1 ``nand3b``, 1 ``and2``, 1 ``nand2b``, 1 ``buf`` shared with a scan load
+     - 1 ``nand3``, 2 ``nand2``, 3 ``inv``
 
-The change adds 28 cells and moves none (run 006 of the run records), within the 200 that the
-requirements allow. The estimate was about 40 to 80 gates and two flops. One flop serves, because
-the weight read stages already carry the channel bits that mark a group's first step. Sign-off's ``equiv`` check proves the ECO's final netlist against the ECO RTL
-synthesized alone, and its ``frozen`` check holds the ports, pins, outline, placement and clock tree
-to the base database. The only exception is the new register on its clock leaf. ``signoff/fdu_eco.toml`` has the same
-limits as the base. The testbench's changes for the ECO are ``eco/bench.patch``, and the ECO keeps
-its own reference trace in ``tests/cases/eco``.
+The mix has no OR gate and no gate with an inverted input, so the change is written with NOR, NAND
+and inverters: 34 gates and one flop. The estimate was about 40 to 80 gates and two flops. One flop
+serves, because the weight read stages already carry the channel bits that mark a group's first step.
+Sign-off's ``equiv`` check proves the ECO's final netlist against the ECO RTL synthesized alone, and
+its ``frozen`` check holds the ports, pins, pin order, outline, placement, clock tree and base layers
+to the base database, with no exception. ``signoff/fdu_eco.toml`` has the same limits as the base. The
+testbench's changes for the ECO are ``eco/bench.patch``, and the ECO keeps its own reference trace in
+``tests/cases/eco``.
 
 Verification
 ------------

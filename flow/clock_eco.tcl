@@ -29,7 +29,9 @@ proc sink_count {net} {
     return $count
 }
 
+# Moves are made after the search, so count the sinks each net will gain
 set moved {}
+set added [dict create]
 foreach net [$block getNets] {
     if {![string match "clknet_*" [$net getName]]} {
         continue
@@ -70,7 +72,14 @@ foreach net [$block getNets] {
         set best_distance 0
         foreach child $children {
             set child_net [output_net $child]
-            if {$child_net eq "" || [sink_count $child_net] >= 8} {
+            if {$child_net eq ""} {
+                continue
+            }
+            set planned 0
+            if {[dict exists $added [$child_net getName]]} {
+                set planned [dict get $added [$child_net getName]]
+            }
+            if {[sink_count $child_net] + $planned >= 8} {
                 continue
             }
             lassign [$child getLocation] child_x child_y
@@ -86,6 +95,7 @@ foreach net [$block getNets] {
         }
         puts "clock_eco: [[$sink getInst] getName]/[[$sink getMTerm] getName], $reach um from its driver, from [$net getName] to [$best getName], [expr {$best_distance / 1000.0}] um away"
         lappend moved [list $sink $net $best]
+        dict incr added [$best getName]
     }
 }
 puts "clock_eco: [llength $moved] sinks to move"
@@ -108,6 +118,22 @@ if {[llength $moved] > 0} {
     }
     global_route -end_incremental
     detailed_route -droute_end_iter $route_iterations -output_drc $::env(FLOW_DIR)/reports/eco_drc.rpt -verbose 1
+
+    # Repair antennas on the rerouted nets as the route stage does. The
+    # fill makes way for the diodes and comes back after them.
+    if {[check_antennas]} {
+        remove_fillers
+        set rounds 0
+        while {[check_antennas] && $rounds < $antenna_rounds} {
+            unset_dont_use $antenna_diode
+            repair_antennas $antenna_diode -ratio_margin 20
+            detailed_route -droute_end_iter $route_iterations -output_drc $::env(FLOW_DIR)/reports/eco_drc.rpt -verbose 1
+            incr rounds
+        }
+        filler_placement $fill_cells
+        global_connect
+        check_placement -verbose
+    }
     check_antennas -report_file $::env(FLOW_DIR)/reports/antenna_eco.txt
 }
 

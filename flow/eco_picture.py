@@ -1,4 +1,4 @@
-# ECO placement picture shapes
+# ECO spare use picture shapes
 import json
 import sys
 
@@ -16,13 +16,27 @@ def box(rect):
     return [rect.xMin() / micron, rect.yMin() / micron, rect.xMax() / micron, rect.yMax() / micron]
 
 
+def is_spare(inst):
+    return inst.getName().startswith("spare_i")
+
+
 def is_change(inst):
-    return inst.getName().startswith("eco_") or inst.getName().startswith("u_advance.weight_read_group")
+    # A spare is in use once an input leaves its island's tie cells
+    if not is_spare(inst) or "_tie_" in inst.getName():
+        return False
+    for iterm in inst.getITerms():
+        if not iterm.isInputSignal() or iterm.getMTerm().getName() in ("CLK", "RESET_B", "SCD", "SCE"):
+            continue
+        net = iterm.getNet()
+        if net is None or not net.getName().startswith("spare_i"):
+            return True
+    return False
 
 
 # Frame the change inside the advance control
-change = [box(inst.getBBox()) for inst in block.getInsts() if is_change(inst)]
-anchor = next(box(inst.getBBox()) for inst in block.getInsts() if inst.getName().startswith("u_advance.weight_read_group"))
+used = [inst for inst in block.getInsts() if is_change(inst)]
+change = [box(inst.getBBox()) for inst in used]
+anchor = next(box(inst.getBBox()) for inst in used if inst.findITerm("CLK") is not None)
 advance = [shape for shape in change if abs(shape[0] - anchor[0]) + abs(shape[1] - anchor[1]) < 400]
 west = min(shape[0] for shape in advance) - margin
 south = min(shape[1] for shape in advance) - margin
@@ -35,13 +49,15 @@ def inside(shape):
 
 
 # Collect the cells of the window by group
-shapes = {"die": [[west, south, east, north]], "ECO cells": [], "advance": [], "other": []}
+shapes = {"die": [[west, south, east, north]], "ECO cells": [], "free spares": [], "advance": [], "other": []}
 for inst in block.getInsts():
     shape = box(inst.getBBox())
     if not inst.isPlaced() or not inside(shape) or inst.getMaster().getName().startswith("sg13g2_fill"):
         continue
     if is_change(inst):
         shapes["ECO cells"].append(shape)
+    elif is_spare(inst):
+        shapes["free spares"].append(shape)
     elif inst.getName().replace("\\", "").startswith("u_advance."):
         shapes["advance"].append(shape)
     else:

@@ -1,6 +1,7 @@
-# Weight slot ECO on the routed base
+# Weight slot ECO on the base's spare cells
 import fnmatch
 import glob
+import math
 import os
 import re
 
@@ -98,6 +99,77 @@ def reaches(net, targets, depth=16):
     return False
 
 
+# Free spares by function: a spare is free while every input is on its island's ties
+spare_name = re.compile(r"spare_i(\d{3})_([a-z0-9]+)_(\d+)$")
+scan_pins = ("CLK", "RESET_B", "SCD", "SCE")
+free_spares = {}
+tie_nets = set()
+for inst in block.getInsts():
+    match = spare_name.match(inst.getName())
+    if match and match.group(2) == "tie":
+        output = [iterm for iterm in inst.getITerms() if iterm.isOutputSignal()][0]
+        tie_nets.add(output.getNet().getName())
+for inst in block.getInsts():
+    match = spare_name.match(inst.getName())
+    if not match or match.group(2) == "tie":
+        continue
+    inputs = [iterm for iterm in inst.getITerms()
+              if iterm.isInputSignal() and iterm.getMTerm().getName() not in scan_pins]
+    if all(iterm.getNet() is not None and iterm.getNet().getName() in tie_nets for iterm in inputs):
+        free_spares.setdefault(match.group(2), []).append(inst)
+report(f"{sum(len(spares) for spares in free_spares.values())} free spares in "
+       f"{len({spare_name.match(inst.getName()).group(1) for spares in free_spares.values() for inst in spares})} islands")
+
+# Record every net whose pins change, for rerouting
+touched = {}
+
+
+def touch(net):
+    touched[net.getName()] = net
+
+
+used = []
+
+
+def centre(inst):
+    box = inst.getBBox()
+    return (box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2
+
+
+def net_points(net):
+    driver = driver_of(net)
+    return [centre(driver.getInst())] if driver is not None else []
+
+
+def take(kind, points):
+    # Nearest free spare of a function to the pins it will connect
+    if not free_spares.get(kind):
+        fail(f"no free spare {kind} is left")
+    x = sum(point[0] for point in points) // len(points)
+    y = sum(point[1] for point in points) // len(points)
+    spare = min(free_spares[kind], key=lambda inst: math.hypot(centre(inst)[0] - x, centre(inst)[1] - y))
+    free_spares[kind].remove(spare)
+    spare.setDoNotTouch(False)
+    used.append((spare, (x, y)))
+    return spare
+
+
+def rewire(iterm, net):
+    # Move one pin to another net, dont_touch lifted for the move
+    old = iterm.getNet()
+    if old is not None:
+        protected = old.isDoNotTouch()
+        old.setDoNotTouch(False)
+        iterm.disconnect()
+        old.setDoNotTouch(protected)
+        touch(old)
+    protected = net.isDoNotTouch()
+    net.setDoNotTouch(False)
+    iterm.connect(net)
+    net.setDoNotTouch(protected)
+    touch(net)
+
+
 # Take a signal from a net of its buffer tree that has room under the
 # library's fanout limit, which also binds the nets that the change loads
 fanout_limit = int(setting("clock_fanout_limit"))
@@ -108,7 +180,7 @@ def load_count(net):
 
 
 def is_buffer(inst):
-    return inst.getMaster().getName().startswith("sg13g2_buf_") and not inst.getName().startswith("clk")
+    return inst.getMaster().getName().startswith("sg13g2_buf_") and not inst.getName().startswith(("clk", "spare_"))
 
 
 def tap(net):
@@ -128,63 +200,48 @@ def tap(net):
     room = [candidate for candidate in tree if load_count(candidate) < fanout_limit]
     if not room:
         return split_scan_load(root)
-    x, y = driver_of(net).getInst().getLocation()
-
-    def distance(candidate):
-        other_x, other_y = driver_of(candidate).getInst().getLocation()
-        return abs(other_x - x) + abs(other_y - y)
-
-    chosen = min(room, key=distance)
+    x, y = centre(driver_of(net).getInst())
+    chosen = min(room, key=lambda candidate: abs(centre(driver_of(candidate).getInst())[0] - x)
+                 + abs(centre(driver_of(candidate).getInst())[1] - y))
     report(f"{net.getName()} is full, so the change takes it from {chosen.getName()}")
     return chosen
 
 
 def split_scan_load(net):
-    # Free a place on a full net: its scan data load moves behind a new
+    # Free a place on a full net: its scan data load moves behind a spare
     # buffer, which the change then shares
     scan_loads = [iterm for iterm in net.getITerms() if iterm.isInputSignal() and iterm.getMTerm().getName() == "SCD"]
     if not scan_loads:
         fail(f"every net of the buffer tree of {net.getName()} has {fanout_limit} loads, and none is a scan load")
     scan_load = scan_loads[0]
-    scan_load.disconnect()
-    shared = add_cell("sg13g2_buf_1", f"eco_buffer_{len(added)}", {"A": net}, ("X", f"eco_buffer_net_{len(added)}"))
-    scan_load.connect(shared)
-    report(f"{net.getName()} is full, so {scan_load.getInst().getName()}/SCD and the change share a new buffer")
+    buffer = take("buf", [centre(scan_load.getInst())] + net_points(net))
+    shared = odb.dbNet_create(block, f"eco_buffer_net_{len(used)}")
+    rewire(buffer.findITerm("A"), net)
+    buffer.findITerm("X").connect(shared)
+    touch(shared)
+    rewire(scan_load, shared)
+    report(f"{net.getName()} is full, so {scan_load.getInst().getName()}/SCD and the change share {buffer.getName()}")
     return shared
 
 
-# Record every net whose pins change, for rerouting
-touched = {}
-
-
-def touch(net):
-    touched[net.getName()] = net
-
-
-added = []
-
-
-def add_cell(master_name, name, pins, output):
-    master = database.findMaster(master_name)
-    if master is None:
-        fail(f"no master {master_name}")
-    inst = odb.dbInst_create(block, master, name)
-    if inst is None:
-        fail(f"cannot create {name}")
-    for pin, net in pins.items():
-        net = tap(net)
-        inst.findITerm(pin).connect(net)
-        touch(net)
-    pin, net_name = output
+def gate(kind, net_name, pins, toward=()):
+    # One gate of the change on a spare, its output on a new net
+    sources = {pin: tap(net) for pin, net in pins.items()}
+    points = [point for net in sources.values() for point in net_points(net)] + list(toward)
+    spare = take(kind, points)
+    for pin, net in sources.items():
+        rewire(spare.findITerm(pin), net)
+    output = [iterm for iterm in spare.getITerms() if iterm.isOutputSignal()][0]
+    if output.getNet() is not None:
+        fail(f"{spare.getName()} output is already connected")
     net = odb.dbNet_create(block, net_name)
-    inst.findITerm(pin).connect(net)
+    output.connect(net)
     touch(net)
-    added.append(inst)
     return net
 
 
-# Start incremental global routing before the netlist changes
-design.evalTclString("remove_fillers")
+# Start incremental global routing before the netlist changes. The fill
+# stays, because no cell moves.
 design.evalTclString("set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$max_routing_layer")
 design.evalTclString("global_route -start_incremental")
 
@@ -206,74 +263,52 @@ channel = [find_net(f"u_advance.stage3_channel[{index}]") for index in range(2)]
 weight_address = [flop_output(f"u_parser.weight_address[{index}]") for index in range(9)]
 early_address = [flop_output(f"u_advance.early_address[{index}]") for index in range(9)]
 
-# Add the group-start register beside the weight read stage
-group_start_low = add_cell("sg13g2_or4_1", "eco_group_start_low",
-                           {"A": element[0], "B": element[1], "C": element[2], "D": element[3]},
-                           ("X", "u_advance.eco_group_start_low"))
-group_start_high = add_cell("sg13g2_or4_1", "eco_group_start_high",
-                            {"A": element[4], "B": stage_pass, "C": channel[0], "D": channel[1]},
-                            ("X", "u_advance.eco_group_start_high"))
-group_start = add_cell("sg13g2_nor2_1", "eco_group_start",
-                       {"A": group_start_low, "B": group_start_high},
-                       ("Y", "u_advance.eco_group_start"))
-group_register = odb.dbInst_create(block, read_first.getMaster(), "u_advance.weight_read_group$_DFFE_PN0P_")
-group_output = odb.dbNet_create(block, "u_advance.weight_read_group")
-group_register.findITerm("Q").connect(group_output)
-touch(group_output)
-added.append(group_register)
-group_next = add_cell("sg13g2_mux2_1", "eco_group_hold",
-                      {"A0": group_output, "A1": group_start, "S": advance_north},
-                      ("X", "u_advance.eco_group_next"))
-group_register.findITerm("D").connect(group_next)
-for pin in ("RESET_B", "SCE"):
-    net = tap(pin_net(read_first, pin))
-    group_register.findITerm(pin).connect(net)
-    touch(net)
+# Group-start register on the spare flop nearest the weight read stage
+group_start_low = gate("nor4", "u_advance.eco_group_start_low",
+                       {"A": element[0], "B": element[1], "C": element[2], "D": element[3]})
+group_start_high = gate("nor4", "u_advance.eco_group_start_high",
+                        {"A": element[4], "B": stage_pass, "C": channel[0], "D": channel[1]})
+group_start_inverted = gate("nand2", "u_advance.eco_group_start_inverted",
+                            {"A": group_start_low, "B": group_start_high})
+group_start = gate("inv", "u_advance.eco_group_start", {"A": group_start_inverted})
+group_register = take("sdfrbpq", [centre(read_first)])
+group_output = pin_net(group_register, "Q")
+group_next = gate("mux2", "u_advance.eco_group_next",
+                  {"A0": group_output, "A1": group_start, "S": advance_north}, toward=[centre(group_register)])
+rewire(group_register.findITerm("D"), group_next)
+report(f"group register on {group_register.getName()}, clocked by {pin_net(group_register, 'CLK').getName()}")
 
 # Group slot, active low
-group_slot_low = add_cell("sg13g2_nand3_1", "eco_group_slot",
-                          {"A": advance_north, "B": read_valid, "C": group_output},
-                          ("Y", "u_advance.eco_group_slot_low"))
+group_slot_low = gate("nand3", "u_advance.eco_group_slot_low",
+                      {"A": advance_north, "B": read_valid, "C": group_output})
 
 # Idle slot, active low: a frame start with nothing to read and nothing in flight
-read_full = add_cell("sg13g2_mux2_1", "eco_read_full",
-                     {"A0": buffer_full[0], "A1": buffer_full[1], "S": read_buffer},
-                     ("X", "u_advance.read_full"))
-in_flight = add_cell("sg13g2_or4_1", "eco_in_flight",
-                     {"A": stage_valid[0], "B": stage_valid[1], "C": stage_valid[2], "D": read_valid},
-                     ("X", "u_advance.eco_in_flight"))
-idle_slot_low = add_cell("sg13g2_or3_1", "eco_idle_slot",
-                         {"A": frame_start_low, "B": read_full, "C": in_flight},
-                         ("X", "u_advance.eco_idle_slot_low"))
+read_full = gate("mux2", "u_advance.read_full",
+                 {"A0": buffer_full[0], "A1": buffer_full[1], "S": read_buffer})
+read_space = gate("inv", "u_advance.eco_read_space", {"A": read_full})
+idle_pipeline = gate("nor4", "u_advance.eco_idle_pipeline",
+                     {"A": stage_valid[0], "B": stage_valid[1], "C": stage_valid[2], "D": read_valid})
+frame_start = gate("inv", "u_advance.eco_frame_start", {"A": frame_start_low})
+idle_slot_low = gate("nand3", "u_advance.eco_idle_slot_low",
+                     {"A": frame_start, "B": read_space, "C": idle_pipeline})
 
 # Early word: a word for macro 0 or 1 at the held early address. The
 # compare is kept shallow, because the pending address reaches the
-# macros' enables through it in the same cycle.
-compare = []
-for index in range(9):
-    compare.append(add_cell("sg13g2_xor2_1" if index < 8 else "sg13g2_xnor2_1", f"eco_early_bit_{index}",
-                         {"A": weight_address[index], "B": early_address[index]},
-                         ("X" if index < 8 else "Y", f"u_advance.eco_early_bit_{index}")))
-same_low = add_cell("sg13g2_nor4_1", "eco_early_same_low",
-                    {"A": compare[0], "B": compare[1], "C": compare[2], "D": compare[3]},
-                    ("Y", "u_advance.eco_early_same_low"))
-same_high = add_cell("sg13g2_nor4_1", "eco_early_same_high",
-                     {"A": compare[4], "B": compare[5], "C": compare[6], "D": compare[7]},
-                     ("Y", "u_advance.eco_early_same_high"))
-early_held = add_cell("sg13g2_nor2b_1", "eco_early_held",
-                      {"A": macro_high, "B_N": early_valid},
-                      ("Y", "u_advance.eco_early_held"))
-early_word = add_cell("sg13g2_and4_1", "eco_early_word",
-                      {"A": same_low, "B": same_high, "C": compare[8], "D": early_held},
-                      ("X", "u_advance.early_word"))
-
-# Open the slot and gate the pending word with it
-slot_open = add_cell("sg13g2_o21ai_1", "eco_slot_open",
-                     {"A1": group_slot_low, "A2": early_word, "B1": idle_slot_low},
-                     ("Y", "u_advance.slot_open"))
-pending_slot = add_cell("sg13g2_and2_1", "eco_pending_slot",
-                        {"A": pending, "B": slot_open},
-                        ("X", "u_advance.eco_pending_slot"))
+# macros' enables through it in the same cycle. The low bits compare by
+# XOR into a NOR, the high bits by XNOR into a NAND, which share the
+# islands' XOR and XNOR spares evenly.
+differ = [gate("xor2", f"u_advance.eco_early_differ_{index}",
+               {"A": weight_address[index], "B": early_address[index]}) for index in range(4)]
+equal = [gate("xnor2", f"u_advance.eco_early_equal_{index}",
+              {"A": weight_address[index], "B": early_address[index]}) for index in range(4, 9)]
+same_low = gate("nor4", "u_advance.eco_early_same_low",
+                {"A": differ[0], "B": differ[1], "C": differ[2], "D": differ[3]})
+same_high_inverted = gate("nand4", "u_advance.eco_early_same_high_inverted",
+                          {"A": equal[0], "B": equal[1], "C": equal[2], "D": equal[3]})
+held_high = gate("nor2", "u_advance.eco_early_held_high", {"A": macro_high, "B": same_high_inverted})
+early_word_inverted = gate("nand4", "u_advance.eco_early_word_inverted",
+                           {"A": same_low, "B": equal[4], "C": early_valid, "D": held_high})
+early_word = gate("inv", "u_advance.early_word", {"A": early_word_inverted})
 
 # Move the write-enable logic from the pending flag to the gated one.
 # Only loads whose logic reaches a weight macro's write enable move; the
@@ -284,27 +319,32 @@ for inst in block.getInsts():
         write_enables.add((inst.getName(), "A_WEN"))
 if len(write_enables) != 4:
     fail(f"found {len(write_enables)} weight macros, expected 4")
-moved = []
+enable_loads = []
 for iterm in list(pending.getITerms()):
     inst = iterm.getInst()
-    if not iterm.isInputSignal() or inst in added or is_sequential(inst):
+    if not iterm.isInputSignal() or is_sequential(inst) or spare_name.match(inst.getName()):
         continue
     following = [output.getNet() for output in inst.getITerms() if output.isOutputSignal() and output.getNet()]
     if any(reaches(net, write_enables) for net in following):
-        iterm.disconnect()
-        iterm.connect(pending_slot)
-        moved.append(f"{inst.getName()}/{iterm.getMTerm().getName()}")
-touch(pending)
-if not moved:
+        enable_loads.append(iterm)
+if not enable_loads:
     fail("no load of the pending flag reaches a weight macro's write enable")
-report(f"pending flag moved to the slot at {', '.join(moved)}")
+load_points = [centre(iterm.getInst()) for iterm in enable_loads]
+
+# Open the slot and gate the pending word with it
+slot_open = gate("o21ai", "u_advance.slot_open",
+                 {"A1": group_slot_low, "A2": early_word, "B1": idle_slot_low}, toward=load_points)
+pending_slot_inverted = gate("nand2", "u_advance.eco_pending_slot_inverted",
+                             {"A": pending, "B": slot_open}, toward=load_points)
+pending_slot = gate("inv", "u_advance.eco_pending_slot", {"A": pending_slot_inverted}, toward=load_points)
+for iterm in enable_loads:
+    rewire(iterm, pending_slot)
+report("pending flag moved to the slot at "
+       + ", ".join(f"{iterm.getInst().getName()}/{iterm.getMTerm().getName()}" for iterm in enable_loads))
 
 # Revision field of status word 1: bit 16 falls and bit 17 rises
 reply_active = flop_output("u_out_fifo.reply_active")
 reply_index = [flop_output(f"u_out_fifo.reply_index[{index}]") for index in range(2)]
-word1_low = add_cell("sg13g2_nand3b_1", "eco_reply_word1",
-                     {"A_N": reply_index[1], "B": reply_active, "C": reply_index[0]},
-                     ("Y", "u_out_fifo.eco_reply_word1_low"))
 fifo_macro = find_inst("u_out_fifo.u_out_fifo_ram.u_macro")
 
 
@@ -322,106 +362,26 @@ bit16_pin = data_input(16)
 bit17_pin = data_input(17)
 bit16 = bit16_pin.getNet()
 bit17 = bit17_pin.getNet()
-bit16_pin.disconnect()
-bit17_pin.disconnect()
-touch(bit16)
-touch(bit17)
-bit16_pin.connect(add_cell("sg13g2_and2_1", "eco_revision_bit16",
-                           {"A": bit16, "B": word1_low},
-                           ("X", "u_out_fifo.eco_revision_bit16")))
-bit17_pin.connect(add_cell("sg13g2_nand2b_1", "eco_revision_bit17",
-                           {"A_N": bit17, "B": word1_low},
-                           ("Y", "u_out_fifo.eco_revision_bit17")))
+revision_points = [centre(bit16_pin.getInst()), centre(bit17_pin.getInst())]
+index_high_inverted = gate("inv", "u_out_fifo.eco_reply_index_high_inverted", {"A": reply_index[1]})
+word1_low = gate("nand3", "u_out_fifo.eco_reply_word1_low",
+                 {"A": index_high_inverted, "B": reply_active, "C": reply_index[0]}, toward=revision_points)
+bit16_inverted = gate("nand2", "u_out_fifo.eco_revision_bit16_inverted", {"A": bit16, "B": word1_low})
+bit16_gated = gate("inv", "u_out_fifo.eco_revision_bit16", {"A": bit16_inverted}, toward=[revision_points[0]])
+bit17_inverted = gate("inv", "u_out_fifo.eco_revision_bit17_inverted", {"A": bit17})
+bit17_gated = gate("nand2", "u_out_fifo.eco_revision_bit17", {"A": bit17_inverted, "B": word1_low},
+                   toward=[revision_points[1]])
+rewire(bit16_pin, bit16_gated)
+rewire(bit17_pin, bit17_gated)
 
-
-# Place each new cell at the centre of the pins it connects, on small nets
-def connected_centre(inst):
-    points = []
-    for iterm in inst.getITerms():
-        net = iterm.getNet()
-        if net is None or net.getSigType() in ("POWER", "GROUND") or net.getITermCount() > 12:
-            continue
-        for other in net.getITerms():
-            other_inst = other.getInst()
-            if other_inst != inst and other_inst.isPlaced():
-                box = other_inst.getBBox()
-                points.append(((box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2))
-    if not points:
-        return None
-    return sum(x for x, _ in points) // len(points), sum(y for _, y in points) // len(points)
-
-
-anchor = read_first.getLocation()
-for _ in range(3):
-    for inst in added:
-        centre = connected_centre(inst)
-        x, y = centre if centre else anchor
-        inst.setLocation(x, y)
-        inst.setPlacementStatus("PLACED")
-
-# Clock the new register from the nearest leaf with room under the fanout limit
-group_x, group_y = group_register.getLocation()
-best = None
-for net in block.getNets():
-    if not fnmatch.fnmatchcase(net.getName(), "clknet_leaf_*core_clk*"):
-        continue
-    sinks = [iterm for iterm in net.getITerms() if iterm.isInputSignal()]
-    if len(sinks) >= fanout_limit:
-        continue
-    driver = driver_of(net)
-    x, y = driver.getInst().getLocation()
-    distance = abs(x - group_x) + abs(y - group_y)
-    if best is None or distance < best[0]:
-        best = (distance, net, len(sinks))
-if best is None:
-    fail("no core_clk leaf has room for another register")
-distance, leaf, sinks = best
-group_register.findITerm("CLK").connect(leaf)
-touch(leaf)
-report(f"group register on {leaf.getName()}, {sinks} sinks before, driver {distance / micron:.1f} um away")
-
-# Join the scan chain after the nearest register of the advance control
-best = None
-for inst in block.getInsts():
-    if not fnmatch.fnmatchcase(inst.getName(), "u_advance.*$_*") or inst == group_register:
-        continue
-    output = inst.findITerm("Q")
-    if output is None or output.getNet() is None:
-        continue
-    following = [iterm for iterm in output.getNet().getITerms() if iterm.getMTerm().getName() == "SCD"]
-    if len(following) != 1:
-        continue
-    x, y = inst.getLocation()
-    distance = abs(x - group_x) + abs(y - group_y)
-    if best is None or distance < best[0]:
-        best = (distance, inst, following[0])
-if best is None:
-    fail("no advance control register on a scan chain")
-_, previous, next_scan = best
-previous_output = previous.findITerm("Q").getNet()
-next_scan.disconnect()
-next_scan.connect(group_output)
-group_register.findITerm("SCD").connect(previous_output)
-touch(previous_output)
-report(f"group register in the chain after {previous.getName()}, before {next_scan.getInst().getName()}")
-
-# Legalize the new cells alone
-placement = {}
-for inst in block.getInsts():
-    if inst in added or inst.getMaster().isBlock():
-        continue
-    placement[inst.getName()] = inst.getPlacementStatus()
-    if inst.getPlacementStatus() in ("PLACED", "SUGGESTED"):
-        inst.setPlacementStatus("LOCKED")
-design.evalTclString("detailed_placement")
-for inst in block.getInsts():
-    status = placement.get(inst.getName())
-    if status is not None:
-        inst.setPlacementStatus(status)
-for inst in added:
-    x, y = inst.getLocation()
-    report(f"placed {inst.getName()} ({inst.getMaster().getName()}) at {x / micron:.2f} {y / micron:.2f}")
-report(f"{len(added)} cells added")
+# Keep the used spares out of later repair, and list them
+for spare, (x, y) in used:
+    if spare.findITerm("CLK") is None:
+        spare.setDoNotTouch(True)
+    spare_x, spare_y = centre(spare)
+    report(f"used {spare.getName()} ({spare.getMaster().getName()}) at {spare_x / micron:.2f} {spare_y / micron:.2f}, "
+           f"{math.hypot(spare_x - x, spare_y - y) / micron:.1f} um from its pins' centre")
+report(f"{len(used)} spares used, no cell added or moved")
 
 # Route the touched nets again
 for net in touched.values():
@@ -434,22 +394,51 @@ design.evalTclString(f"set_thread_count $::env(ROUTE_THREADS)")
 design.evalTclString("detailed_route -droute_end_iter $route_iterations "
                      f"-output_drc {flow_dir}/reports/eco_drc.rpt -verbose 1")
 
-# Repair antennas as the base route did
-design.evalTclString("""
-set rounds 0
-while {[check_antennas] && $rounds < $antenna_rounds} {
-    unset_dont_use $antenna_diode
-    repair_antennas $antenna_diode -ratio_margin 20
-    detailed_route -droute_end_iter $route_iterations -output_drc $::env(FLOW_DIR)/reports/eco_drc.rpt -verbose 1
-    incr rounds
-}
-check_antennas -report_file $::env(FLOW_DIR)/reports/antenna_eco.txt
-""")
 
-# Fill the rows again and check the placement
-design.evalTclString("filler_placement $fill_cells")
+
+def antenna_violations(report_file):
+    # Violating nets of the report, each with the first gate pin that breaks the rule
+    design.evalTclString(f"check_antennas -report_file {report_file}")
+    found = {}
+    net_name = pin_name = None
+    with open(report_file) as lines:
+        for line in lines:
+            words = line.split()
+            if line.startswith("Net:"):
+                net_name = words[1]
+            elif words[:1] == ["Pin:"]:
+                pin_name = words[1]
+            elif "(VIOLATED)" in line and net_name and net_name not in found:
+                found[net_name] = pin_name
+    return found
+
+
+# Antennas: a metal-only change may not add a diode cell, so each violating
+# net takes the nearest free spare diode and is routed again
+antenna_rounds = int(setting("antenna_rounds"))
+for round_number in range(antenna_rounds + 1):
+    violations = antenna_violations(f"{flow_dir}/reports/antenna_eco.txt")
+    if not violations or round_number == antenna_rounds:
+        break
+    design.evalTclString("global_route -start_incremental")
+    for net_name, pin_name in violations.items():
+        net = block.findNet(net_name)
+        gate_inst = block.findInst(pin_name.rsplit("/", 1)[0]) if pin_name else None
+        diode = take("antennanp", [centre(gate_inst)] if gate_inst else net_points(net))
+        tie_net = diode.findITerm("A").getNet()
+        rewire(diode.findITerm("A"), net)
+        diode.setDoNotTouch(True)
+        for rerouted in (net, tie_net):
+            if rerouted.getWire() is not None:
+                odb.dbWire_destroy(rerouted.getWire())
+        report(f"antenna on {net_name} at {pin_name}: {diode.getName()} connected")
+    design.evalTclString("global_route -end_incremental")
+    design.evalTclString("detailed_route -droute_end_iter $route_iterations "
+                         f"-output_drc {flow_dir}/reports/eco_drc.rpt -verbose 1")
+if violations:
+    fail(f"{len(violations)} antenna violations after {antenna_rounds} rounds, see {flow_dir}/reports/antenna_eco.txt")
+
 design.evalTclString("global_connect")
 design.evalTclString("check_placement -verbose")
-
 design.evalTclString(f"write_db {flow_dir}/11_eco.odb")
 report(f"wrote {flow_dir}/11_eco.odb")

@@ -24,6 +24,7 @@ colours = {
     "output FIFO": "#ff7f0e",
     "other": "#a0a0a0",
     "pins": "#000000",
+    "free spares": "#7fb2e5",
     "ECO cells": "#000000",
 }
 

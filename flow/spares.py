@@ -67,7 +67,6 @@ ground = block.findNet("VSS")
 # Standard-cell area: everything placed but the macros
 cells = [inst for inst in block.getInsts() if not inst.getMaster().isBlock()]
 cell_area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in cells) / micron ** 2
-cell_points = [centre(inst) for inst in cells]
 macros = []
 for inst in block.getInsts():
     if inst.getMaster().isBlock():
@@ -123,20 +122,34 @@ report(f"{dense_columns} x {dense_rows} dense islands at {dense_pitch:.0f} um ar
        f"centred at {dense_x:.0f} {dense_y:.0f}")
 
 
-# Add an island at the first cell that no island reaches, until all are reached
-def distance_to_sites(point):
-    return min(math.hypot(point[0] - x, point[1] - y) for x, y, _ in sites)
+# Points along every row stand for the standard-cell area, since cells
+# that the tree and repair add later can land anywhere on a row
+row_points = []
+for row in block.getRows():
+    box = row.getBBox()
+    y = (box.yMin() + box.yMax()) / 2 / micron
+    x = box.xMin() / micron
+    while x <= box.xMax() / micron:
+        if not any(left + clearance <= x <= right - clearance and bottom + clearance <= y <= top - clearance
+                   for left, bottom, right, top in macros):
+            row_points.append((x, y))
+        x += 10.0
 
 
+# Add islands where rows lie out of reach, each where it reaches most of them
+def reaches(site, point):
+    return math.hypot(point[0] - site[0], point[1] - site[1]) <= reach
+
+
+far = [point for point in row_points if not any(reaches(site, point) for site in sites)]
 added_for_reach = 0
-while True:
-    far = [point for point in cell_points if distance_to_sites(point) > reach]
-    if not far:
-        break
-    far.sort()
-    sites.append((far[0][0], far[0][1], "reach"))
+while far:
+    best = max(far, key=lambda candidate: (sum(1 for point in far if reaches(candidate, point)), -candidate[0], -candidate[1]))
+    sites.append((best[0], best[1], "reach"))
+    far = [point for point in far if not reaches(best, point)]
     added_for_reach += 1
-report(f"{added_for_reach} islands added so that every cell lies within {reach:.0f} um of one")
+report(f"{added_for_reach} islands added so that every row lies within {reach:.0f} um of one, "
+       f"{len(row_points)} points on the rows")
 
 
 # Cell locations snap to sites and rows

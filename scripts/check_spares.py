@@ -150,6 +150,8 @@ def check(block, report_lines):
     # Every standard cell within reach of an island
     cell_area = 0.0
     farthest = 0.0
+    farthest_cell = None
+    beyond = 0
     for inst in block.getInsts():
         master = inst.getMaster()
         if master.isBlock() or master.getName().startswith(("sg13g2_fill", "sg13g2_decap")):
@@ -157,9 +159,30 @@ def check(block, report_lines):
         cell_area += master.getWidth() * master.getHeight() / micron ** 2
         point = centre(inst)
         distance = min(math.hypot(point[0] - x, point[1] - y) for x, y, _ in islands.values())
-        farthest = max(farthest, distance)
+        if distance > farthest:
+            farthest, farthest_cell = distance, inst
+        if distance > reach:
+            beyond += 1
+    # Every point of the rows too, where later cells may go
+    row_beyond = 0
+    row_farthest = (0.0, None)
+    for row in block.getRows():
+        box = row.getBBox()
+        y = (box.yMin() + box.yMax()) / 2 / micron
+        x = box.xMin() / micron
+        while x <= box.xMax() / micron:
+            distance = min(math.hypot(x - island_x, y - island_y) for island_x, island_y, _ in islands.values())
+            if distance > reach:
+                row_beyond += 1
+                row_farthest = max(row_farthest, (distance, (round(x), round(y))))
+            x += 20.0
+    if row_beyond:
+        faults.append(f"{row_beyond} points of the rows lie over {reach:.0f} um from the nearest island, "
+                      f"farthest at {row_farthest[1]}, {row_farthest[0]:.1f} um")
     if farthest > reach:
-        faults.append(f"a cell lies {farthest:.1f} um from the nearest island, over {reach:.0f} um")
+        x, y = centre(farthest_cell)
+        faults.append(f"{beyond} cells lie over {reach:.0f} um from the nearest island, farthest "
+                      f"{farthest_cell.getName()} ({farthest_cell.getMaster().getName()}) at {x:.0f} {y:.0f}, {farthest:.1f} um")
 
     report_lines.append(f"islands {len(islands)}")
     report_lines.append(f"spare_flops {flop_count}")

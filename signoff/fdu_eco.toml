@@ -8,9 +8,8 @@ synth = "build/eco/flow/synth.v"
 odb = "build/eco/flow/fdu_final.odb"
 gds = "build/eco/flow/fdu.gds"
 
-# The base revision's routed database is frozen, clock tree included
+# The base revision's routed database is frozen: the change only rewires spares
 [frozen]
 start = "build/flow/fdu_final.odb"
-keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
-except = ["u_advance.weight_read_group$_DFFE_PN0P_"]
-reason = "the ECO adds cells into free sites of the routed base and reroutes only the nets that it touches; its one new register joins an existing core_clk leaf with spare fanout, which is the only change to the clock tree"
+keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
+reason = "the ECO is a metal-only change on the base's spare cells, so every cell, fill included, keeps its place and the clock tree keeps its sinks"
