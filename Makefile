@@ -460,6 +460,11 @@ SIGNOFF_FLAGS ?=
 OWN_CHECKS := check-clocks check-clocks-selftest scan-chains scan-chains-selftest check-spares check-spares-selftest
 LATER_CHECKS := scan-sim scan-sim-fault xcheck xcheck-fault
 ifeq ($(REVISION),eco)
+OWN_CHECKS += eco-xor eco-xor-selftest
+else
+OWN_CHECKS += release-picture
+endif
+ifeq ($(REVISION),eco)
 SIGNOFF_NAME := fdu_eco
 else
 SIGNOFF_NAME := fdu

@@ -137,3 +137,69 @@ found by reading, came later and is listed after the first. Testbench runs are n
        frame that was not complete at the write. A write for a later frame waits until then.
      - ``workload`` (updates between frames); ``errors`` (a delay and a fringe write inside each of
        two frames)
+
+Spare cells and the metal-only ECO
+----------------------------------
+
+The plan's section on spare cells and the mapping of the ECO onto them were reviewed against the
+requirements and the plan alone, with the placed and routed databases of the first two base builds
+with spares (run 010 of the run records) to work the cases on.
+
+.. list-table:: Findings of the spare-cell review
+   :header-rows: 1
+   :widths: 5 30 9 34 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - Each spare flop took the reset net of the nearest register. 4,226 registers have no reset
+       and hold ``RESET_B`` on a tie cell, so 67 of 98 spare flops were tied out of reset, among
+       them the flops of four dense islands. A new register built on one would never reset.
+     - serious
+     - The flops take the reset net of the nearest register whose reset traces back, through its
+       buffers, to the reset of ``weight_read_first``.
+     - ``make check-spares`` fails a spare flop on any other reset; run 010
+   * - P2
+     - The tree builder left 68 of 98 spare flops on branch nets, 42 of them over 150 um from
+       their driver (639 um at worst). The clock sink repair on the routed database moved some by
+       over 400 um, left 16 in place, and one moved clock pin broke the antenna ratio (213 against
+       200).
+     - serious
+     - After the tree is built, each spare flop moves to the nearest ``core_clk`` leaf with room,
+       within 150 um, ahead of timing repair.
+     - ``make check-spares`` fails a spare flop on a net that drives a clock buffer; sign-off's
+       ``antenna`` and clock slew checks; run 010
+   * - P3
+     - A 0.24 um2 gate input reaches the antenna ratio of 200 with about 240 um of 0.2 um wire, so
+       the wire rule of 500 um does not keep a rewired input safe, and one diode an island is thin
+       where two inputs of one island are rewired far. The plan's two sections disagreed on what the
+       ECO does on a violation.
+     - moderate
+     - Two diodes an island. The ECO connects the nearest free spare diode to a violating net and
+       routes again, and stops if a violation remains. The plan now says so in both sections.
+     - ECO log of run 011 (antenna check after the route)
+   * - P4
+     - Islands added for reach were laid out over a macro or past the core's edge
+       (``spare_i089`` began inside ``wt_ram2`` and legalization moved its flop 174 um), and islands
+       in the 16 um gap between the halos of ``wt_ram0`` and ``wt_ram1`` were spread over 89 um.
+     - moderate
+     - Every island moves to the nearest place where its four rows lie on the core and clear of
+       the macros. Channels narrower than an island hold none.
+     - ``make check-spares`` fails an island spread over more than 40 um; run 010
+   * - P5
+     - Legalization moved a repair buffer (``wire20246``) 160 um, from over ``wt_ram2`` to the
+       nearest row. The spares did not cause it, and nine more buffers of that run moved 91 to
+       143 um the same way.
+     - minor
+     - None. The buffers come from ``repair_design`` on long nets, as in the base without spares,
+       and timing is judged after the move.
+     - sign-off's ``slack`` and ``electrical`` checks
+   * - P6
+     - The plan gave the figures of a superseded run and cited a spare area that no document
+       requires.
+     - minor
+     - The figures are those of the signed-off base, and the 2 to 3% is the plan's own budget.
+     - this document

@@ -425,20 +425,26 @@ small group of cells placed together, with every input tied low and every output
      - 1
      - new register, the block's own scan flop
    * - ``sg13g2_antennanp``
-     - 1
-     - antenna repair on a rewired net
+     - 2
+     - antenna repair on rewired nets
    * - ``sg13g2_tielo``
      - 5
      - input ties, at most 8 loads each
 
-An island holds 15 logic gates, one delay cell, one flop, one diode and five tie cells, 23 cells and
-266.7 um2. Hold can only be repaired on metal with cells that are already there, so each island
-keeps a delay cell, and a rewired net that breaks the antenna rule needs a diode close by.
+An island holds 15 logic gates, one delay cell, one flop, two diodes and five tie cells, 24 cells and
+272.2 um2, in four rows of at most 24 um. Hold can only be repaired on metal with cells that are
+already there, so each island keeps a delay cell. A small gate input (0.24 um2) reaches the antenna
+ratio of 200 with about 240 um of 0.2 um wire, so a rewired net that runs that far needs a diode
+close by, and two rewired inputs of one island may need two.
 
 Islands stand on a regular grid of 13 by 8 points over the core, about 187 by 190 um apart, so that
 every standard cell is within 150 um of an island's centre. Grid points over a macro and its 15 um
-clearance are left out. A point is added at the first cell that no island reaches, until every cell
-is reached. A denser block of 4 by 3 islands, 70 um apart, is centred on the registers that the
+clearance are left out, and every island moves to the nearest place where all four of its rows lie
+on the core and clear of the macros. Points every 10 um along every row stand for the standard-cell
+area, because the tree and repair add cells later wherever there is room. Islands are then added
+where rows are still out of reach, each at the place that reaches most of them. The 40 um channels
+between the weight macros of one row are narrower than an island, so they hold none, and their far
+ends are up to about 200 um from one. A denser block of 4 by 3 islands, 70 um apart, is centred on the registers that the
 weight slot reads (``u_advance.early_*``, ``u_advance.weight_*`` and ``u_parser.weight_*``), where the
 advance control, the weight read stage and the logic of the weight macros' write enables meet. Grid
 points inside that block are left out.
@@ -456,18 +462,23 @@ stitched, for these reasons:
   ordinary leaves, and the stitching puts them in the seven ``core_clk`` chains by location.
 - Detailed placement then legalizes the islands with every other cell.
 
-Each spare flop takes the reset of the nearest ``core_clk`` register, so it resets to 0 with the
-block and, with its data input tied low, stays at 0 in function mode. Its scan enable and scan input
-are stitched like every other flop, so it shifts like any chain member. The spare gates, diodes and
+Each spare flop takes the reset net of the nearest register on the core reset, the reset of
+``weight_read_first`` traced back through its buffers, so it resets to 0 with the block and, with its
+data input tied low, stays at 0 in function mode. Registers without a reset are passed over, because
+their reset pin sits on a tie cell. Its scan enable and scan input are stitched like every other
+flop, so it shifts like any chain member. The tree builder leaves lone sinks on branch nets, whose
+long wires break the clock slew limit, so once the tree is built each spare flop moves to the nearest
+``core_clk`` leaf with room under the fanout limit, within 150 um, before timing repair. The spare gates, diodes and
 tie cells, and the tie nets, are marked ``dont_touch``, so that repair and buffering never remove,
 resize or rebuffer them. The flops are left free, because a ``dont_touch`` flop stops the tree
 builder.
 
-At the first run the islands came to 95 (70 on the grid, 12 in the dense block and 13 added for
-reach), 2,185 cells and 25,338 um2. That is 3.1% of the 0.817 mm2 of standard cells at global
-placement, and about 2.6% of the routed block's standard cells, within the 2 to 3% that the
-requirements expect. The added grid points lie along the macros' edges, where a dropped grid point
-leaves cells more than 150 um away.
+The islands come to 99 (70 on the grid, 12 in the dense block and 17 added for reach), 2,376 cells
+and 26,944 um2. That is 3.3% of the 0.817 mm2 of standard cells at global placement, and about 2.7%
+of the routed block's, within the 2 to 3% planned for spares. The area buys a metal-only path for
+the ECO that the calibration group has not yet approved, and for smaller fixes after the base is on
+masks. The added islands lie along the macros' edges, where a dropped grid point leaves rows more
+than 150 um away.
 
 A metal-only change connects spares as follows:
 
@@ -478,14 +489,14 @@ A metal-only change connects spares as follows:
    logic, and its output net, which already carries the scan chain, gets the new loads. Its clock,
    reset and scan connections stay.
 #. Where a new path misses hold, put a spare delay cell in series. Where a rewired net breaks the
-   antenna rule, connect a spare diode to it.
+   antenna rule, connect the nearest free spare diode to it and route it again.
 #. Remove the wires of every net whose pins changed, the tie nets included, and route them again.
    No cell is added, moved, resized or removed, fill included, and the tree is untouched.
 
-``make check-spares`` counts the islands and their mix in the final database, checks that every
-spare is still there with its master and ``dont_touch``, that every input is tied in the base, that
-every spare flop hangs on a leaf of the ``core_clk`` tree and shifts into a chain, and that every cell
-lies within 150 um of an island.
+``make check-spares`` counts the islands and their mix in the final database. It checks that every
+spare is still there with its master and ``dont_touch``, that every input is tied in the base, that no
+island is spread over more than 40 um, that every spare flop hangs on a leaf of the ``core_clk`` tree,
+takes the core reset and shifts into a chain, and that every cell lies within 150 um of an island.
 
 ECO revision
 ------------
@@ -515,7 +526,8 @@ synthesis, and it changes the netlist in these steps:
    limit of 8. Where no net has room, the net's scan data load moves behind a spare buffer that the
    change shares.
 #. Remove the wires of every net whose pins changed, the tie nets included, and route them again.
-   The change stops on any antenna violation, because it may not add a diode cell.
+   A net that then breaks the antenna rule takes the nearest free spare diode and is routed again,
+   and the change stops if a violation remains, because it may not add a diode cell.
 
 .. list-table:: Spares used by the ECO
    :header-rows: 1

@@ -145,6 +145,44 @@ if {$roomiest_loads > $clock_cluster_size - 2} {
 }
 puts "cts: clock leaf $roomiest beside the advance control drives $roomiest_loads of $clock_cluster_size loads"
 
+# Hang each spare flop on the nearest core_clk leaf with room. The
+# tree builder leaves lone sinks, as the islands' flops are, on branch
+# nets, whose long wires break the clock slew limit.
+set leaf_loads [dict create]
+foreach net [$block getNets] {
+    if {[string match clknet_leaf_*core_clk* [$net getName]]} {
+        dict set leaf_loads [$net getName] [expr {[llength [$net getITerms]] - 1}]
+    }
+}
+set hung 0
+foreach inst [$block getInsts] {
+    if {![string match spare_i*_sdfrbpq_* [$inst getName]]} {
+        continue
+    }
+    lassign [$inst getLocation] flop_x flop_y
+    set best ""
+    foreach name [dict keys $leaf_loads] {
+        if {[dict get $leaf_loads $name] >= $clock_fanout_limit} {
+            continue
+        }
+        lassign [[[[$block findNet $name] getFirstOutput] getInst] getLocation] leaf_x leaf_y
+        set distance [expr {(abs($leaf_x - $flop_x) + abs($leaf_y - $flop_y)) / double($micron)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $name
+            set best_distance $distance
+        }
+    }
+    if {$best eq "" || $best_distance > $clock_sink_reach} {
+        error "cts: no core_clk leaf with room within $clock_sink_reach um of [$inst getName]"
+    }
+    set clock_pin [$inst findITerm CLK]
+    $clock_pin disconnect
+    $clock_pin connect [$block findNet $best]
+    dict incr leaf_loads $best
+    incr hung
+}
+puts "cts: $hung spare flops hung on core_clk leaves"
+
 # Legalize the tree's buffers
 detailed_placement
 

@@ -112,10 +112,11 @@ set spare_mix {
     sg13g2_inv_1 2 sg13g2_buf_2 1 sg13g2_nand2_1 2 sg13g2_nor2_1 2
     sg13g2_nand3_1 1 sg13g2_nand4_1 1 sg13g2_nor4_1 1 sg13g2_a21oi_1 1
     sg13g2_o21ai_1 1 sg13g2_xor2_1 1 sg13g2_xnor2_1 1 sg13g2_mux2_1 1
-    sg13g2_dlygate4sd3_1 1 sg13g2_sdfrbpq_1 1 sg13g2_antennanp 1
+    sg13g2_dlygate4sd3_1 1 sg13g2_sdfrbpq_1 1 sg13g2_antennanp 2
 }
 set spare_tie sg13g2_tielo
 set spare_tie_fanout 8
+set spare_reset_register {u_advance.weight_read_first$_*}
 set spare_pitch 200.0
 set spare_reach 150.0
 set spare_macro_clearance 15.0
@@ -123,6 +124,7 @@ set spare_dense_registers {u_advance.early_* u_advance.weight_* u_parser.weight_
 set spare_dense_grid {4 3}
 set spare_dense_pitch 70.0
 set spare_row_width 24.0
+set spare_island_span 40.0
 
 # Design repair: a net longer than this gets a buffer, which also keeps
 # a routed Metal3 run from reaching the antenna limit at a small gate

@@ -59,8 +59,30 @@ core_clock = block.findBTerm("core_clk").getNet()
 core_registers = [iterm.getInst() for iterm in core_clock.getITerms()
                   if iterm.getMTerm().getName() == "CLK" and iterm.getInst().findITerm("RESET_B") is not None]
 if not core_registers:
-    fail("no register with a reset hangs on core_clk")
-report(f"{len(core_registers)} registers with a reset on {core_clock.getName()}")
+    fail("no register hangs on core_clk")
+
+
+def reset_root(net):
+    # Follow a reset net back through its buffers
+    for _ in range(32):
+        driver = next((iterm for iterm in net.getITerms() if iterm.isOutputSignal()), None)
+        if driver is None or not driver.getInst().getMaster().getName().startswith("sg13g2_buf"):
+            return net
+        net = driver.getInst().findITerm("A").getNet()
+    return net
+
+
+# Registers on the core reset, the one that the weight read stage uses.
+# Registers without a reset hold RESET_B on a tie cell and are left out.
+reference = [inst for inst in core_registers
+             if fnmatch.fnmatchcase(inst.getName().replace("\\", ""), setting("spare_reset_register"))]
+if len(reference) != 1:
+    fail(f"{len(reference)} registers match spare_reset_register")
+core_reset = reset_root(reference[0].findITerm("RESET_B").getNet())
+clock_registers = core_registers
+core_registers = [inst for inst in core_registers
+                  if reset_root(inst.findITerm("RESET_B").getNet()).getId() == core_reset.getId()]
+report(f"{len(core_registers)} registers on {core_clock.getName()} with the core reset {core_reset.getName()}")
 power = block.findNet("VDD")
 ground = block.findNet("VSS")
 
@@ -98,7 +120,7 @@ report(f"grid of {columns} x {rows} at {step_x:.1f} x {step_y:.1f} um, {len(site
 
 # Denser block around the registers that the weight slot reads
 patterns = setting("spare_dense_registers").split()
-dense_registers = [inst for inst in core_registers
+dense_registers = [inst for inst in clock_registers
                    if any(fnmatch.fnmatchcase(inst.getName().replace("\\", ""), pattern) for pattern in patterns)]
 if not dense_registers:
     fail("no register matches spare_dense_registers")
@@ -122,16 +144,60 @@ report(f"{dense_columns} x {dense_rows} dense islands at {dense_pitch:.0f} um ar
        f"centred at {dense_x:.0f} {dense_y:.0f}")
 
 
+# Move each island to the nearest place where all of it fits on rows
+# clear of the macros and their clearance
+widths = [master.getWidth() / micron for master, count in mix for _ in range(count)]
+tie_count = math.ceil(sum(count * sum(1 for mterm in master.getMTerms() if mterm.getIoType() == "INPUT"
+                                      and mterm.getSigType() == "SIGNAL" and mterm.getName() not in ("CLK", "RESET_B", "SCD", "SCE"))
+                          for master, count in mix) / tie_fanout)
+widths += [tie_master.getWidth() / micron] * tie_count
+rows_needed = 1
+used_width = 0.0
+for width in widths:
+    if used_width + width > row_width:
+        rows_needed += 1
+        used_width = 0.0
+    used_width += width
+island_height = rows_needed * block.getRows()[0].getSite().getHeight() / micron
+
+
+def fits(x, y):
+    left, right, bottom, top = x - row_width / 2, x + row_width / 2, y, y + island_height
+    inside_core = core_box[0] <= left and right <= core_box[2] and core_box[1] <= bottom and top <= core_box[3]
+    return inside_core and not any(left < macro_right and right > macro_left and bottom < macro_top and top > macro_bottom
+                                   for macro_left, macro_bottom, macro_right, macro_top in macros)
+
+
+def fit(x, y):
+    if fits(x, y):
+        return x, y
+    for radius in range(5, 200, 5):
+        for step in range(24):
+            angle = 2 * math.pi * step / 24
+            candidate = (x + radius * math.cos(angle), y + radius * math.sin(angle))
+            if fits(*candidate):
+                return candidate
+    return None
+
+
+fitted = [fit(x, y) + (origin,) for x, y, origin in sites]
+if any(site[0] is None for site in fitted):
+    fail("a grid or dense island has no place beside the macros")
+shifted = sum(1 for before, after in zip(sites, fitted) if before[:2] != after[:2])
+sites = fitted
+report(f"islands of {rows_needed} rows, {island_height:.2f} um tall; {shifted} moved to fit beside the macros")
+
+
 # Points along every row stand for the standard-cell area, since cells
-# that the tree and repair add later can land anywhere on a row
+# that the tree and repair add later can land anywhere on a row. The
+# macros' clearance is left out, since no island fits there.
 row_points = []
 for row in block.getRows():
     box = row.getBBox()
     y = (box.yMin() + box.yMax()) / 2 / micron
     x = box.xMin() / micron
     while x <= box.xMax() / micron:
-        if not any(left + clearance <= x <= right - clearance and bottom + clearance <= y <= top - clearance
-                   for left, bottom, right, top in macros):
+        if free(x, y):
             row_points.append((x, y))
         x += 10.0
 
@@ -142,11 +208,27 @@ def reaches(site, point):
 
 
 far = [point for point in row_points if not any(reaches(site, point) for site in sites)]
+
+# Channels narrower than an island hold none, and their rows count only
+# where an island beside them reaches
+def placeable(point):
+    site = fit(*point)
+    return site is not None and reaches(site, point)
+
+
+narrow = [point for point in far if not placeable(point)]
+far = [point for point in far if placeable(point)]
+report(f"{len(narrow)} row points in channels narrower than an island")
 added_for_reach = 0
 while far:
-    best = max(far, key=lambda candidate: (sum(1 for point in far if reaches(candidate, point)), -candidate[0], -candidate[1]))
+    candidates = sorted({fit(*point) for point in far})
+    best = max(candidates, key=lambda candidate: (sum(1 for point in far if reaches(candidate, point)),
+                                                  -candidate[0], -candidate[1]))
+    remaining = [point for point in far if not reaches(best, point)]
+    if len(remaining) == len(far):
+        fail(f"an island that fits beside the macros cannot reach the row at {far[0][0]:.0f} {far[0][1]:.0f}")
     sites.append((best[0], best[1], "reach"))
-    far = [point for point in far if not reaches(best, point)]
+    far = remaining
     added_for_reach += 1
 report(f"{added_for_reach} islands added so that every row lies within {reach:.0f} um of one, "
        f"{len(row_points)} points on the rows")

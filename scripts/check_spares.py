@@ -1,6 +1,7 @@
 # Spare cell check
 import argparse
 import collections
+import fnmatch
 import math
 import re
 import sys
@@ -67,11 +68,29 @@ words = setting("spare_mix").split()
 mix = {kind_of(words[index]): (words[index], int(words[index + 1])) for index in range(0, len(words), 2)}
 tie_fanout = int(setting("spare_tie_fanout"))
 reach = float(setting("spare_reach"))
+island_span = float(setting("spare_island_span"))
 scan_pins = ("CLK", "RESET_B", "SCD", "SCE")
+
+
+def reset_root(net):
+    # Follow a reset net back through its buffers
+    for _ in range(32):
+        if net is None:
+            return None
+        driver = driver_of(net)
+        if driver is None or not driver.getInst().getMaster().getName().startswith("sg13g2_buf"):
+            return net
+        net = driver.getInst().findITerm("A").getNet()
+    return net
 
 
 def check(block, report_lines):
     faults = []
+    reference = [inst for inst in block.getInsts()
+                 if fnmatch.fnmatchcase(inst.getName().replace("\\", ""), setting("spare_reset_register"))]
+    if len(reference) != 1:
+        return [f"{len(reference)} registers match spare_reset_register"]
+    core_reset = reset_root(reference[0].findITerm("RESET_B").getNet())
 
     # Group the spares by island
     islands = collections.defaultdict(list)
@@ -136,6 +155,11 @@ def check(block, report_lines):
                 for pin in ("RESET_B", "SCD", "SCE"):
                     if inst.findITerm(pin).getNet() is None:
                         faults.append(f"{inst.getName()}/{pin} is not connected")
+                reset = reset_root(inst.findITerm("RESET_B").getNet())
+                if reset is not None and reset.getId() != core_reset.getId():
+                    faults.append(f"{inst.getName()} takes its reset from {reset.getName()}, not the core reset")
+                if any(iterm.isInputSignal() and iterm.getInst().getName().startswith("clkbuf") for iterm in clock.getITerms()):
+                    faults.append(f"{inst.getName()} hangs on a branch net of the tree, {clock.getName()}")
                 output = inst.findITerm("Q").getNet()
                 if output is None or not any(iterm.getMTerm().getName() in ("SCD", "A") and iterm.isInputSignal()
                                              for iterm in output.getITerms()):
@@ -145,6 +169,8 @@ def check(block, report_lines):
         y = sum(centre(inst)[1] for inst in members) / len(members)
         span = max(math.hypot(centre(inst)[0] - x, centre(inst)[1] - y) for inst in members)
         report_lines.append(f"island {number:3d} at {x:7.1f} {y:7.1f} um, {len(members)} cells within {span:5.1f} um")
+        if span > island_span:
+            faults.append(f"island {number} is spread over {span:.1f} um, over {island_span:.0f} um")
         islands[number] = (x, y, members)
 
     # Every standard cell within reach of an island
@@ -163,22 +189,6 @@ def check(block, report_lines):
             farthest, farthest_cell = distance, inst
         if distance > reach:
             beyond += 1
-    # Every point of the rows too, where later cells may go
-    row_beyond = 0
-    row_farthest = (0.0, None)
-    for row in block.getRows():
-        box = row.getBBox()
-        y = (box.yMin() + box.yMax()) / 2 / micron
-        x = box.xMin() / micron
-        while x <= box.xMax() / micron:
-            distance = min(math.hypot(x - island_x, y - island_y) for island_x, island_y, _ in islands.values())
-            if distance > reach:
-                row_beyond += 1
-                row_farthest = max(row_farthest, (distance, (round(x), round(y))))
-            x += 20.0
-    if row_beyond:
-        faults.append(f"{row_beyond} points of the rows lie over {reach:.0f} um from the nearest island, "
-                      f"farthest at {row_farthest[1]}, {row_farthest[0]:.1f} um")
     if farthest > reach:
         x, y = centre(farthest_cell)
         faults.append(f"{beyond} cells lie over {reach:.0f} um from the nearest island, farthest "
