@@ -493,6 +493,11 @@ A metal-only change connects spares as follows:
 #. Remove the wires of every net whose pins changed, the tie nets included, and route them again.
    No cell is added, moved, resized or removed, fill included, and the tree is untouched.
 
+Sign-off takes the spares as they are. Its structure check finds no constant output or unread
+input on them, because their outputs have no net, and it fails an ``[[allow]]`` entry that matches
+no finding, so the spares are listed nowhere in its configuration (run 010). Its equivalence check
+passes with the spare flops, which stay at 0 in function mode.
+
 ``make check-spares`` counts the islands and their mix in the final database. It checks that every
 spare is still there with its master and ``dont_touch``, that every input is tied in the base, that no
 island is spread over more than 40 um, that every spare flop hangs on a leaf of the ``core_clk`` tree,

@@ -7,7 +7,7 @@ set block [ord::get_db_block]
 # see the branch's long wire, whose slew is over sign-off's limit. The
 # tree's own balancing loads (clkload) stay where they are.
 proc is_clock_buffer {inst} {
-    return [string match "clkbuf_*" [$inst getName]]
+    return [expr {[string match "clkbuf_*" [$inst getName]] || [string match "clock_*_buffer_*" [$inst getName]]}]
 }
 
 proc output_net {inst} {

@@ -154,27 +154,60 @@ foreach net [$block getNets] {
         dict set leaf_loads [$net getName] [expr {[llength [$net getITerms]] - 1}]
     }
 }
+proc nearest_leaf {leaf_loads x y limit} {
+    set block [ord::get_db_block]
+    set micron [$block getDbUnitsPerMicron]
+    set best ""
+    set best_distance 1e9
+    foreach name [dict keys $leaf_loads] {
+        if {[dict get $leaf_loads $name] >= $limit} {
+            continue
+        }
+        lassign [[[[$block findNet $name] getFirstOutput] getInst] getLocation] leaf_x leaf_y
+        set distance [expr {(abs($leaf_x - $x) + abs($leaf_y - $y)) / double($micron)}]
+        if {$distance < $best_distance} {
+            set best $name
+            set best_distance $distance
+        }
+    }
+    return [list $best $best_distance]
+}
+
 set hung 0
 foreach inst [$block getInsts] {
     if {![string match spare_i*_sdfrbpq_* [$inst getName]]} {
         continue
     }
     lassign [$inst getLocation] flop_x flop_y
-    set best ""
-    foreach name [dict keys $leaf_loads] {
-        if {[dict get $leaf_loads $name] >= $clock_fanout_limit} {
-            continue
+    set best [nearest_leaf $leaf_loads $flop_x $flop_y $clock_fanout_limit]
+
+    # Where no leaf within reach has room (between the corner-turn banks,
+    # say) a spare flop gets a leaf buffer of its own, on the nearest net
+    # with room that drives leaf buffers, so its clock arrives with theirs
+    if {[lindex $best 1] > $clock_sink_reach} {
+        set tree_loads [dict create]
+        foreach name [dict keys $leaf_loads] {
+            if {![string match clknet_leaf_* $name]} {
+                continue
+            }
+            set parent [[[[$block findNet $name] getFirstOutput] getInst] findITerm A]
+            set net [$parent getNet]
+            dict set tree_loads [$net getName] [expr {[llength [$net getITerms]] - 1}]
         }
-        lassign [[[[$block findNet $name] getFirstOutput] getInst] getLocation] leaf_x leaf_y
-        set distance [expr {(abs($leaf_x - $flop_x) + abs($leaf_y - $flop_y)) / double($micron)}]
-        if {$best eq "" || $distance < $best_distance} {
-            set best $name
-            set best_distance $distance
-        }
+        set source [lindex [nearest_leaf $tree_loads $flop_x $flop_y $clock_fanout_limit] 0]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $clock_buffers 0]] clock_leaf_spare_buffer_$hung]
+        set leaf [odb::dbNet_create $block clock_leaf_spare_net_$hung]
+        $leaf setSigType CLOCK
+        [$buffer findITerm A] connect [$block findNet $source]
+        [$buffer findITerm X] connect $leaf
+        $buffer setLocation $flop_x $flop_y
+        $buffer setPlacementStatus PLACED
+        global_connect
+        dict set leaf_loads [$leaf getName] 0
+        puts "cts: [$inst getName] gets its own leaf buffer on $source"
+        set best [list [$leaf getName] 0]
     }
-    if {$best eq "" || $best_distance > $clock_sink_reach} {
-        error "cts: no core_clk leaf with room within $clock_sink_reach um of [$inst getName]"
-    }
+    set best [lindex $best 0]
     set clock_pin [$inst findITerm CLK]
     $clock_pin disconnect
     $clock_pin connect [$block findNet $best]

@@ -158,7 +158,8 @@ def check(block, report_lines):
                 reset = reset_root(inst.findITerm("RESET_B").getNet())
                 if reset is not None and reset.getId() != core_reset.getId():
                     faults.append(f"{inst.getName()} takes its reset from {reset.getName()}, not the core reset")
-                if any(iterm.isInputSignal() and iterm.getInst().getName().startswith("clkbuf") for iterm in clock.getITerms()):
+                if any(iterm.isInputSignal() and re.match(r"clkbuf_|clock_.*_buffer_", iterm.getInst().getName())
+                       for iterm in clock.getITerms()):
                     faults.append(f"{inst.getName()} hangs on a branch net of the tree, {clock.getName()}")
                 output = inst.findITerm("Q").getNet()
                 if output is None or not any(iterm.getMTerm().getName() in ("SCD", "A") and iterm.isInputSignal()
