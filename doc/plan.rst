@@ -474,8 +474,9 @@ resize or rebuffer them. The flops are left free, because a ``dont_touch`` flop 
 builder.
 
 The islands come to 99 (70 on the grid, 12 in the dense block and 17 added for reach), 2,376 cells
-and 26,944 um2. That is 3.3% of the 0.817 mm2 of standard cells at global placement, and about 2.7%
-of the routed block's, within the 2 to 3% planned for spares. The area buys a metal-only path for
+and 26,944 um2. That is 3.3% of the 0.817 mm2 of standard cells at global placement, and 2.8% of the
+routed block's 0.966 mm2, within the 2 to 3% planned for spares. No routed cell lies more than
+140 um from an island (run 010). The area buys a metal-only path for
 the ECO that the calibration group has not yet approved, and for smaller fixes after the base is on
 masks. The added islands lie along the macros' edges, where a dropped grid point leaves rows more
 than 150 um away.

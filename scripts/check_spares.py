@@ -234,8 +234,13 @@ if arguments.self_test:
     pin.disconnect()
     caught += bool(run(block, "untied")[1])
     pin.connect(tie_net)
+    tie_net.setDoNotTouch(True)
+    nor.setDoNotTouch(True)
     xor = next(inst for inst in spares if kind_of(inst.getMaster().getName()) == "xor2")
     xor.setDoNotTouch(False)
+    for iterm in xor.getITerms():
+        if iterm.getNet() is not None:
+            iterm.getNet().setDoNotTouch(False)
     odb.dbInst_destroy(xor)
     caught += bool(run(block, "removed")[1])
     print(f"spares: self-test caught {caught} of 3 damaged copies")
