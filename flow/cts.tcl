@@ -145,12 +145,13 @@ if {$roomiest_loads > $clock_cluster_size - 2} {
 }
 puts "cts: clock leaf $roomiest beside the advance control drives $roomiest_loads of $clock_cluster_size loads"
 
-# Hang each spare flop on the nearest core_clk leaf with room. The
-# tree builder leaves lone sinks, as the islands' flops are, on branch
-# nets, whose long wires break the clock slew limit.
+# Hang each spare flop on the nearest leaf of the core_clk register tree
+# with room. The tree builder leaves lone sinks, as the islands' flops
+# are, on branch nets, whose long wires break the clock slew limit. The
+# macro tree's leaves run about 1 ns early and are left out.
 set leaf_loads [dict create]
 foreach net [$block getNets] {
-    if {[string match clknet_leaf_*core_clk* [$net getName]]} {
+    if {[string match clknet_leaf_*_core_clk_regs [$net getName]]} {
         dict set leaf_loads [$net getName] [expr {[llength [$net getITerms]] - 1}]
     }
 }

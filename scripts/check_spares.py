@@ -150,8 +150,8 @@ def check(block, report_lines):
                 clock = inst.findITerm("CLK").getNet()
                 if clock_root(clock) != "core_clk":
                     faults.append(f"{inst.getName()} is not clocked from core_clk")
-                elif clock.getBTerms():
-                    faults.append(f"{inst.getName()} hangs on the clock port's net, not on a leaf of the tree")
+                elif not re.match(r"clknet_leaf_\d+_core_clk_regs$|clock_leaf_spare_net_\d+$", clock.getName()):
+                    faults.append(f"{inst.getName()} hangs on {clock.getName()}, not on a leaf of the register tree")
                 for pin in ("RESET_B", "SCD", "SCE"):
                     if inst.findITerm(pin).getNet() is None:
                         faults.append(f"{inst.getName()}/{pin} is not connected")
