@@ -106,6 +106,34 @@ The weight memories have no reset. After power-up the source sends a null packet
 weight that a frame uses, then the delay and fringe settings, and then the sample frames. Frames may
 follow without a gap.
 
+Revisions and masks
+-------------------
+
+The base and the ECO revision share every front-end layer. The ECO is a metal-only change on the
+base's spare cells, so you can send the base to masks first and take the ECO later on new metal
+and via masks alone. A KLayout XOR of the ECO's GDS against the base's, layer by layer
+(``make eco-xor`` on the GDS of run 013), finds these mask layers different:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - GDS layer
+   * - Metal1, Metal2, Metal3, Metal4, Metal5
+     - 8, 10, 30, 50, 67 (drawing)
+   * - Via1, Via2, Via3, Via4
+     - 19, 29, 49, 66 (drawing)
+
+No other layer differs. TopMetal1, TopMetal2 and their vias are unchanged, and so are the block's
+pins, outline, LEF and constraints. ``make eco-xor-selftest`` shows the XOR failing on a copy of the
+base with one cell moved by 0.48 um. Both revisions' port timing and pins are the same, so the
+chip's own views need no change beyond the new models and netlist.
+
+The base keeps 99 islands of spare cells for later changes: NAND, NOR, AOI, OAI, XOR, XNOR,
+multiplexer, inverter and buffer cells, a delay cell, a scan flop on the core reset and two antenna
+diodes in each. The ECO uses 37 of their 2,376 cells. ``make check-spares`` lists each island's
+place, and the plan's Spare cells section says how a change connects them.
+
 Hand-off views
 --------------
 

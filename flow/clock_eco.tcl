@@ -137,4 +137,70 @@ if {[llength $moved] > 0} {
     check_antennas -report_file $::env(FLOW_DIR)/reports/antenna_eco.txt
 }
 
+# Hold on the routed wires: extract them and time the fast corner, where
+# sign-off's reduced capacitance makes the shortest paths shorter still.
+# Each endpoint under the margin gets a delay cell at its pin, placed
+# with every other cell locked, and its nets are routed again.
+set hold_cell_eco sg13g2_dlygate4sd1_1
+set hold_eco_margin 0.03
+define_process_corner -ext_model_index 0 nominal
+for {set round 0} {$round < 2} {incr round} {
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    set paths [find_timing_paths -path_delay min -corner fast -group_path_count 200 -endpoint_path_count 1 \
+        -slack_max $hold_eco_margin -sort_by_slack]
+    if {[llength $paths] == 0} {
+        break
+    }
+    puts "clock_eco: [llength $paths] hold endpoints under $hold_eco_margin ns at fast, round $round"
+    remove_fillers
+    global_route -start_incremental
+    set added {}
+    foreach path $paths {
+        set pin [get_property $path endpoint]
+        set name [get_full_name $pin]
+        set box [[sta::sta_to_db_pin $pin] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set number [llength $added]
+        insert_buffer -buffer_cell $hold_cell_eco -load_pins $pin -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+            -buffer_name hold_eco_${round}_$number -net_name hold_eco_net_${round}_$number
+        puts "clock_eco: [format %.4f [get_property $path slack]] ns at $name"
+        lappend added [[[[sta::sta_to_db_pin $pin] getNet] getFirstOutput] getInst]
+    }
+
+    # Legalize the delay cells alone
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[lsearch -exact $added $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    foreach inst $added {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+    }
+    global_route -end_incremental
+    detailed_route -droute_end_iter $route_iterations -output_drc $::env(FLOW_DIR)/reports/eco_drc.rpt -verbose 1
+    set rounds 0
+    while {[check_antennas] && $rounds < $antenna_rounds} {
+        unset_dont_use $antenna_diode
+        repair_antennas $antenna_diode -ratio_margin 20
+        detailed_route -droute_end_iter $route_iterations -output_drc $::env(FLOW_DIR)/reports/eco_drc.rpt -verbose 1
+        incr rounds
+    }
+    filler_placement $fill_cells
+    global_connect
+    check_placement -verbose
+}
+check_antennas -report_file $::env(FLOW_DIR)/reports/antenna_eco.txt
+
 write_db $::env(FLOW_DIR)/11_eco.odb

@@ -6,27 +6,41 @@ phase per channel, forms 16 partial beams with eight complex multiply-accumulate
 each beam's fringe rotation. It is one flat block, `fdu`, in IHP SG13G2 at 120 MHz, with nine SRAMs.
 The specification is [doc/plan.rst](doc/plan.rst) with [doc/interface.rst](doc/interface.rst).
 
-![Routed fdu](runs/002-layout.png)
+![Placed fdu with its spare islands](runs/013-layout.png)
 
-The picture is the routed block: corner-turn banks in the west column, weight macros in a north and
-a south row, the output FIFO at the east edge, and the lanes in the centre band.
+The picture shows the placed cells of release 1.1 by unit, the nine SRAMs by name and the 99 spare
+islands as black squares. It is drawn by `make release-picture` (`flow/release_picture.py` and
+`flow/release_render.py`) from the base database of run 013.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit f3f1dc7. Tags do not travel with the checkout, so the hash names it. Run 009,
-`make release` from a clean clone of that commit with an empty build folder, rebuilt both revisions
-from the RTL and gave `SIGNOFF PASS` under sign-off's release bars for each, with the `goals` check
-passing the outline:
+Release 1.1 is commit RELEASE_COMMIT. Run 013, `make release` from a clean clone of that commit with
+an empty build folder, rebuilt both revisions from the RTL and gave `SIGNOFF PASS` under sign-off's
+release bars for each:
 
-    SIGNOFF PASS fdu: 30 passed; not applicable: frozen, rebuilt, levels, faults
-    SIGNOFF PASS fdu_eco: 31 passed; not applicable: rebuilt, levels, faults
+    RELEASE_VERDICTS
 
-It took 1 h 47 min of wall time. Every figure that sign-off records equals run 007's. The RTL is
-frozen at commit 508451b, and the ECO revision is built on the base's routed database.
+The RTL is still frozen at commit 508451b and the locked limits are unchanged. What changed from
+release 1.0:
 
-A release of over 10,000 cells leaves the kit's extra DRC rules out of sign-off. Run 008 ran them
-with `make drc-extra` on both revisions' GDS, and all 862 rules finished with no marker. Run 009
-rebuilt the same layouts, whose GDS files differ from the checked ones only in their time stamps.
+- The base layout carries 99 islands of spare cells (2,376 cells, 2.8% of the cell area), with
+  a denser block of 12 islands at the weight slot's registers. Every cell lies within 150 um of an
+  island, and the 99 spare flops sit on leaves of the `core_clk` register tree and in the scan
+  chains. The plan's Spare cells section describes them.
+- The ECO revision is a metal-only change. It rewires 36 spare gates and flops and one spare diode
+  of the base, adds, moves, resizes and removes no cell, and reroutes 112 nets. Sign-off's `frozen`
+  check holds the base layers, placement, clock tree, ports, pins, pin order and outline with no
+  exception.
+- The ECO's masks, from a KLayout XOR of the two GDS files layer by layer (`make eco-xor`):
+  Metal1, Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4 and Metal5. No front-end layer differs,
+  and TopMetal1 and TopMetal2 are unchanged. The base can therefore go to masks first, and the ECO
+  costs those nine masks.
+- The GDS is written without time stamps and the SPEF with a fixed date line, so every hand-off view
+  rebuilds to the same bytes (run 013).
+
+Release 1.0 is commit f3f1dc7, whose ECO added 28 cells to the base's layers. To rebuild it, clone
+the repository, check out f3f1dc7 and run `make release`. Its figures and checksums are in its own
+README and in run 009.
 
 ## Targets and results
 
@@ -104,24 +118,29 @@ The two revisions' LEF and constraints are the same, because the ECO changed not
 
 Closed: the specification, the reference model, the RTL (frozen at commit 508451b), the
 self-checking testbench with twelve runs, the constraints for `func` and `shift`, the flow to GDS
-with scan, clock trees, routing and a scripted clock ECO, the ECO revision (its RTL and testbench
-patches in `eco/`, its own reference trace and its script on the frozen base database), sign-off
-of both revisions under the release bars (run 009), the kit's extra DRC rules on both revisions
-(run 008), and the hand-off views of both revisions with antenna data, supply pins, port limits and
-a check of each model against the block.
+with scan, spare islands, clock trees, routing and a scripted clock ECO, the ECO revision as a
+metal-only change on the spares (its RTL and testbench patches in `eco/`, its own reference trace
+and its script on the frozen base database), sign-off of both revisions under the release bars
+(run 013), the layer XOR that limits the ECO to metal and via masks, and the hand-off views of
+both revisions with antenna data, supply pins, port limits, a check of each model against the block,
+and checksums that a second build reproduces.
 
 Open and known:
 
+- DRC_EXTRA_STATUS
 - The static drop is the block's own, with ideal supplies at its TopMetal1 straps. The chip's grid
   drop adds to it.
 - The timing models carry no on-chip variation. At the slow corner the block under its 5% derate
-  has up to 202 ps less slack at its ports than the model shows, and the models' ideal edges
-  leave out up to 41 ps of the specified drive (run 009, `make handoff-check`). The integration
-  notes say how to hold that margin.
+  has less slack at its ports than the model shows, and the models' ideal edges leave out part of
+  the specified drive (run 009, `make handoff-check`). The integration notes say how to hold that
+  margin.
 - Sign-off does not check density and does not look inside the kit's SRAM macros.
 - The hand-off check measures the LEF's antenna figures again from the final DEF, which is written
   from the same database, so it is a second reading of the same data rather than an independent
   source. No chip-level route has used the figures yet.
+- The 40 um channels between the weight macros of one row hold no spare island, and their far ends
+  are up to about 200 um from one. No routed cell lies more than 140 um from an island.
+- The 99 spare flops add about 2.4 mW of clock power on the workload.
 - The RTL's assertions are not disabled during reset.
 - The testbench's known weaknesses, and the mutants that survive, are listed for both revisions
   in the plan's Verification section.
@@ -160,7 +179,12 @@ its testbench's own checks, and the flow through placement with the floorplan ch
 | `make handoff` | the base revision's hand-off views in `build/handoff/base`: GDS, LEF, netlists, SDC for each mode, Liberty for each mode and corner, SPEF for each corner; with `REVISION=eco`, the ECO revision's in `build/handoff/eco` |
 | `make handoff-check` | checks that the hand-off views agree in ports, outline, clocks, arcs, supplies, limits and antenna figures, and times each model against the block; `make handoff-check-selftest` shows it failing on damaged copies |
 | `make handoff-trial` | the LEF and the `func` slow model in a trial top, with the block as a macro; `make handoff-trial-fault` shows it failing on a model with plain supply pins |
-| `make REVISION=eco gds` | the ECO revision: its RTL copy, its synthesis for the equivalence proof, and the ECO stage on the base's routed database, in `build/eco` |
+| `make spares` | the base's spare islands, placed after global placement |
+| `make check-spares` | checks each island's mix, ties, `dont_touch`, spare flops (register-tree leaf, core reset, scan chain) and reach; `make check-spares-selftest` shows it failing on damaged copies |
+| `make release-picture` | the placed cells by unit, the SRAMs and the spare islands, in `build/flow/reports/release.png` |
+| `make REVISION=eco gds` | the ECO revision: its RTL copy, its synthesis for the equivalence proof, and the metal-only ECO stage on the base's routed database, in `build/eco` |
+| `make eco-xor` | XOR of the ECO's GDS against the base's, layer by layer; fails where a layer other than metal or via differs; `make eco-xor-selftest` shows it failing on a moved cell |
+| `make compare-views VIEWS_B=DIR` | compares the hand-off views of two builds by checksum; `make compare-views-selftest` shows it failing on an altered copy |
 | `make eco-bench` | every bench run of the ECO revision |
 | `make signoff` | both revisions from a clean checkout to GDS, each sign-off run, the project's own checks and the hand-off views with their checks (1 h 35 min in run 007) |
 | `make release` | the same with sign-off's release bars (1 h 47 min in run 009) |
@@ -183,7 +207,7 @@ Each flow stage reruns only when the content of its inputs changes. `THREADS` se
 | `designs/` | the ECO revision's design description for sign-off |
 | `constraints/` | SDC for `func` and `shift` |
 | `flow/` | OpenROAD and Yosys stages |
-| `scripts/` | floorplan, clock, scan-chain, hand-off and DRC marker checks, the hand-off's model and antenna scripts, and the phase and DRC rule table generators |
+| `scripts/` | floorplan, clock, scan-chain, spare, hand-off, layer XOR, view and DRC marker checks, the hand-off's model and antenna scripts, and the phase, DRC rule table and sign-off record generators |
 | `signoff/` | sign-off configuration, the specification's limits and the open items |
 | `doc/` | plan, interface, design review and integration notes |
 | `runs/` | run table and records |
