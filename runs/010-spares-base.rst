@@ -53,8 +53,10 @@ the spares come after it.
        those nets again.
    * - i
      - GDS, both revisions' sign-off
-     - (figures below)
-     -
+     - Every base check passed but ``record`` (``excepted_endpoints`` 3,982 against build g's
+       3,980). The hold repair put 98 delay cells in its first round and 7 in its second, and the
+       fast corner's hold slack rose to +0.046 ns.
+     - ``runs/signoff.csv`` takes build i's figures.
 
 Sign-off takes the spare islands without an entry. An ``[[allow]]`` entry for constant outputs
 on ``spare_i*`` was tried and failed::
@@ -64,47 +66,48 @@ on ``spare_i*`` was tried and failed::
 
 because the spares' outputs have no net, so the structure check finds nothing to allow.
 
-Build g's spare check and sign-off, on the islands that build h keeps::
+Build i's spare check, clock check and sign-off::
 
    spares: base islands 99
    spares: base spare_flops 99
-   spares: base spare_area_um2 26944
-   spares: base cell_area_um2 965890
    spares: base spare_area_pct 2.79
    spares: base farthest_cell_um 140.3
    spares: PASS
+   clocks: func slow core_clk 5928 9 2.238 1.661 0.577 0.084
+   clocks: PASS func slow, insertion within 2.7 ns, skew within 0.6 ns
    SIGNOFF FAIL fdu (not signed off): 29 passed; failed: record; not applicable: frozen, rebuilt, levels, faults
 
-``make scan-sim`` on build g's netlist shifted all eight chains, 6,157 flops, 99 of them spares.
+``make scan-sim`` on build i's netlist shifted all eight chains, 6,157 flops, 99 of them spares.
 
-.. list-table:: Base figures, release 1.0 (run 009) against build g
+.. list-table:: Base figures, release 1.0 (run 009) against build i
    :header-rows: 1
 
    * - Figure
      - Run 009
-     - Run 010, build g
+     - Run 010, build i
    * - Setup slack, slow (ns)
      - +0.262
-     - +0.400
+     - +0.386
    * - Hold slack, fast (ns)
      - +0.036
-     - +0.015
+     - +0.046
    * - Placed cells
      - 56,676
-     - 59,376
+     - 59,448
    * - Cell area (um2)
      - 932,765
-     - 965,890
+     - 967,084
    * - Wire length (um)
      - 2,836,729
-     - 2,906,696
+     - 2,908,024
    * - Power on the workload (mW)
      - 61.34
-     - 63.72
+     - 63.76
    * - Static IR drop (%)
      - 0.067
      - 0.073
 
-The 99 spare flops are clocked on every cycle, so they add about 2.4 mW of clock power. The
-record of ``runs/signoff.csv`` now holds build g's figures for both revisions, written by
-``scripts/record_figures.py``, which refuses a report in which any check but ``record`` failed.
+The 99 spare flops are clocked on every cycle, so they add about 2.4 mW of clock power.
+``runs/signoff.csv`` holds build i's base figures, written by ``scripts/record_figures.py``, which
+refuses a report in which any check but ``record`` failed. A second full sign-off of the base with
+the new record was started after it.

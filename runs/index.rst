@@ -3,7 +3,9 @@ Kildare-FDU runs
 
 Each run that decided something has a record beside this table. Slacks are in ns at the slow corner
 in ``func`` with 5% derate and the specified uncertainty, on ``core_clk`` unless stated. Area is the
-standard-cell area without macros.
+standard-cell area without macros. ``signoff.csv`` holds the figures that sign-off's ``record`` check
+compares each run with. It is written by ``scripts/record_figures.py`` from the reports of passing
+runs.
 
 .. list-table::
    :header-rows: 1
@@ -98,3 +100,21 @@ standard-cell area without macros.
      - 0
      - 0
      - 0.933
+   * - 010
+     - 14e1b47 and later
+     - base with spare islands, builds a to i, whole sign-off of build i (PASS, 30 checks, on its second run)
+     - +0.386
+     - 0
+     - +0.046 (fast)
+     - 0
+     - 0
+     - 0.967
+   * - 011
+     - 14e1b47 and later
+     - metal-only ECO on run 010's build i, whole sign-off of the ECO revision (all 30 but record), layer XOR (PASS)
+     - +0.386
+     - 0
+     - +0.046 (fast)
+     - 0
+     - 0
+     - 0.967

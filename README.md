@@ -6,27 +6,27 @@ phase per channel, forms 16 partial beams with eight complex multiply-accumulate
 each beam's fringe rotation. It is one flat block, `fdu`, in IHP SG13G2 at 120 MHz, with nine SRAMs.
 The specification is [doc/plan.rst](doc/plan.rst) with [doc/interface.rst](doc/interface.rst).
 
-![Placed fdu with its spare islands](runs/013-layout.png)
+![Placed fdu with its spare islands](runs/010-layout.png)
 
-The picture shows the placed cells of release 1.1 by unit, the nine SRAMs by name and the 99 spare
-islands as black squares. It is drawn by `make release-picture` (`flow/release_picture.py` and
-`flow/release_render.py`) from the base database of run 013.
+The picture shows the placed cells of the base by unit, the nine SRAMs by name and the 99 spare
+islands as black squares (each drawn at least 50 um wide). Cells that synthesis left without a unit
+name take the unit of most of the named cells on their nets. It is drawn by `make release-picture`
+(`flow/release_picture.py` and `flow/release_render.py`) from the base database of run 010, build i.
 
-## Release 1.1
+## Release 1.1, in progress
 
-Release 1.1 is commit RELEASE_COMMIT. Run 013, `make release` from a clean clone of that commit with
-an empty build folder, rebuilt both revisions from the RTL and gave `SIGNOFF PASS` under sign-off's
-release bars for each:
-
-    RELEASE_VERDICTS
-
-The RTL is still frozen at commit 508451b and the locked limits are unchanged. What changed from
-release 1.0:
+Release 1.1 gives the base spare cells and redoes the ECO as a metal-only change built from them.
+The RTL is still frozen at commit 508451b and the locked limits are unchanged. It is not released
+yet. Both revisions passed every sign-off check in the working build (runs 010 and 011) except the
+record of figures, which has since been updated; a `make release` from a clean clone and the kit's
+extra DRC rules on the new layouts have not been run. What changes from release 1.0:
 
 - The base layout carries 99 islands of spare cells (2,376 cells, 2.8% of the cell area), with
   a denser block of 12 islands at the weight slot's registers. Every cell lies within 150 um of an
-  island, and the 99 spare flops sit on leaves of the `core_clk` register tree and in the scan
-  chains. The plan's Spare cells section describes them.
+  island, and the 99 spare flops sit on leaves of the `core_clk` register tree, on the core reset,
+  and in the scan chains. The plan's Spare cells section describes them.
+- The routed base gets a scripted hold repair at the fast corner, which added 105 delay cells in
+  run 010.
 - The ECO revision is a metal-only change. It rewires 36 spare gates and flops and one spare diode
   of the base, adds, moves, resizes and removes no cell, and reroutes 112 nets. Sign-off's `frozen`
   check holds the base layers, placement, clock tree, ports, pins, pin order and outline with no
@@ -35,8 +35,9 @@ release 1.0:
   Metal1, Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4 and Metal5. No front-end layer differs,
   and TopMetal1 and TopMetal2 are unchanged. The base can therefore go to masks first, and the ECO
   costs those nine masks.
-- The GDS is written without time stamps and the SPEF with a fixed date line, so every hand-off view
-  rebuilds to the same bytes (run 013).
+- The GDS is written without time stamps and the SPEF with a fixed date line, so that a rebuild
+  reproduces every hand-off view's checksum. This was shown on two builds of the base's hand-off
+  views from one database, not yet on two builds from clean clones.
 
 Release 1.0 is commit f3f1dc7, whose ECO added 28 cells to the base's layers. To rebuild it, clone
 the repository, check out f3f1dc7 and run `make release`. Its figures and checksums are in its own
@@ -44,34 +45,33 @@ README and in run 009.
 
 ## Targets and results
 
-The figures below come from run 009 on commit f3f1dc7, the release. The same figures were first
-signed off on run 005 (base, commit 4965f9c) and run 006 (the ECO revision, which allows a weight
-write only at the start of a weight group, commit 1a1fff8), and run 007 repeated them from a clean
-clone of commit 4c46e2c. Slacks are the worst over both modes at the stated corner.
+The figures below come from run 010 (base, build i) and run 011 (ECO revision), both on commit
+ee510e3 in the working build, not yet from a clean clone. Slacks are the worst over both
+modes at the stated corner. Release 1.0's figures are in run 009.
 
 | Target | Limit | Base | ECO | Source |
 |---|---|---|---|---|
-| Setup slack, `core_clk` 8.333 ns, 250 ps uncertainty, 5% OCV | >= 0 | +0.262 ns (slow) | +0.262 ns (slow) | sign-off `slack` |
+| Setup slack, `core_clk` 8.333 ns, 250 ps uncertainty, 5% OCV | >= 0 | +0.386 ns (slow) | +0.386 ns (slow) | sign-off `slack` |
 | Setup slack, `out_clk` 10 ns, 300 ps uncertainty | >= 0 | met | met | sign-off `slack` |
-| Hold slack, slow and fast | >= 0 | +0.168, +0.036 ns | +0.168, +0.036 ns | sign-off `slack` |
-| Insertion delay, each clock | <= 2.7 ns | 2.202 ns `core_clk`, 0.661 ns `out_clk` (slow) | same | `make check-clocks` |
-| Clock skew, registers and macro pins | <= 0.6 ns | 0.557 ns `core_clk`, 0.044 ns `out_clk` (slow) | 0.557 ns, 0.049 ns | `make check-clocks` |
+| Hold slack, slow and fast | >= 0 | +0.232, +0.046 ns | +0.230, +0.046 ns | sign-off `slack` |
+| Insertion delay, each clock | <= 2.7 ns | 2.238 ns `core_clk`, 0.659 ns `out_clk` (slow) | same tree | `make check-clocks` |
+| Clock skew, registers and macro pins | <= 0.6 ns | 0.577 ns `core_clk`, 0.045 ns `out_clk` (slow) | same tree | `make check-clocks` |
 | Port budgets (3.75, 4.2, 4.5, 4.0 ns) | met | met | met | sign-off `sdc`, `slack`, `clocks` |
-| Static IR drop, each rail | <= 3% | 0.067% (block alone, fed at every TopMetal1 strap) | 0.067% | sign-off `ir` |
-| Utilization, 1.6:1 outline | 53% | 52.5% | 52.5% | sign-off `placement` |
+| Static IR drop, each rail | <= 3% | 0.073% (block alone, fed at every TopMetal1 strap) | 0.073% | sign-off `ir` |
+| Utilization, 1.6:1 outline | 53% | 53.4% | 53.4% | sign-off `placement` |
 | Die area, the outline fixed at RTL freeze | <= 3,795,800 um2 | 2,455.20 x 1,546.02 um = 3,795,788 um2 | same | sign-off `goals` |
-| Cells (the specification's ceiling) | <= 64,000 | 41,776 logic cells synthesized, 56,676 placed | 56,704 placed | sign-off `size`, `placement` |
-| ECO: cells added or moved, frozen base | <= 200 | | 28 added, 0 moved | sign-off `frozen` |
+| Cells (the specification's ceiling) | <= 64,000 | 41,776 logic cells synthesized, 59,448 placed, 2,376 of them spares | 59,448 placed | sign-off `size`, `placement` |
+| Spare islands | every cell within about 150 um | 99 islands, 2.8% of the cell area, farthest cell 140 um | 37 spares used | `make check-spares` |
+| ECO: cells added, moved, resized or removed | 0 (metal only) | | 0, 0, 0, 0; 112 nets rerouted | sign-off `frozen` |
+| ECO: mask layers that differ from the base | metal and via only | | Metal1 to Metal5, Via1 to Via4 | `make eco-xor` |
 | ECO: equivalence with the ECO RTL | proved | | proved | sign-off `equiv` |
 | Frame cycles, sustained workload | <= 4,096 | 4,096 | 4,096 | bench `workload` |
 | Routing layers | Metal1 to Metal5, supply on TopMetal1 | met | met | sign-off `routing`, `grid` |
 | DRC, the kit's main rules, and LVS | clean | 0 markers, 12 of 12 | 0 markers, 12 of 12 | sign-off `drc`, `lvs` |
-| DRC, the kit's extra rules (run 008) | clean | 0 markers on 862 rules | 0 markers on 862 rules | `make drc-extra` |
+| DRC, the kit's extra rules | clean | not yet run on release 1.1 (release 1.0: 0 markers on 862 rules, run 008) | not yet run | `make drc-extra` |
 | Coverage | 90% lines and branches | 99.1%, 98.7% | 99.1%, 98.7% | sign-off `coverage` |
-| Mutants caught | 85% of 30, 70% of 20 | 86.7%, 95% | 90%, 95% | sign-off `mutants` |
-| Power on the sustained workload | | 61.34 mW | 61.35 mW | sign-off `power` |
-| Scan shift, 8 chains | every chain returns its pattern | 8 of 8, 6,058 flops | 8 of 8, 6,059 flops | `make scan-sim` |
-| No unknown control output after reset | none | none, RTL and final netlist | none, final netlist | `make xcheck` |
+| Power on the sustained workload | | 63.76 mW | 63.77 mW | sign-off `power` |
+| Scan shift, 8 chains | every chain returns its pattern | 8 of 8, 6,157 flops (99 spares) | not yet run | `make scan-sim` |
 
 ## Hand-off views
 
@@ -91,7 +91,7 @@ as a macro.
 | `fdu_<mode>_<corner>.lib` | timing model of each mode at slow, typical and fast, with supply pins and port limits |
 | `fdu_<corner>.spef` | parasitics at slow, typical and fast |
 
-The sha256 of each view as run 009 built it:
+The sha256 of each view of release 1.0, as run 009 built it:
 
 | View | Base | ECO |
 |---|---|---|
@@ -111,8 +111,10 @@ The sha256 of each view as run 009 built it:
 | `fdu_typical.spef` | `a8ee652070f6d041c8be836400073b00136f5683be8e70c994154150bfd7ff71` | `ae35ad3c773fd361095ed6883d882e230a4b7682e8cd7b7205361684124fb3f1` |
 | `fdu_fast.spef` | `fd4ff555523ea89bc7c9d99d734059ae9bf5c8dd9ffc2f3f904351abc3c37c24` | `94d29695be5772cee1127aa48ed30511769cb40c2701f70e40096831c29f291b` |
 
-The GDS carries the time of its writing, so a rebuild gives the same layout with another sha256.
-The two revisions' LEF and constraints are the same, because the ECO changed nothing at the edge.
+These are release 1.0's views. That GDS carried the time of its writing, so a rebuild gave the same
+layout with another sha256; the flow now writes neither time stamps in the GDS nor a date in the
+SPEF. The two revisions' LEF and constraints are the same, because the ECO changes nothing at the
+edge. Release 1.1's views are not built yet.
 
 ## Status
 
@@ -120,14 +122,20 @@ Closed: the specification, the reference model, the RTL (frozen at commit 508451
 self-checking testbench with twelve runs, the constraints for `func` and `shift`, the flow to GDS
 with scan, spare islands, clock trees, routing and a scripted clock ECO, the ECO revision as a
 metal-only change on the spares (its RTL and testbench patches in `eco/`, its own reference trace
-and its script on the frozen base database), sign-off of both revisions under the release bars
-(run 013), the layer XOR that limits the ECO to metal and via masks, and the hand-off views of
-both revisions with antenna data, supply pins, port limits, a check of each model against the block,
-and checksums that a second build reproduces.
+and its script on the frozen base database), release 1.0 (runs 008 and 009), and for release 1.1
+the spare islands, the metal-only ECO, both revisions' sign-off checks in the working build (runs
+010 and 011) and the layer XOR that limits the ECO to metal and via masks.
 
 Open and known:
 
-- DRC_EXTRA_STATUS
+- Release 1.1 is not released. Still to run on it: `make release` from a clean clone, with the
+  hand-off views of both revisions, their checks and trial; a comparison of those views with a
+  second build (`make compare-views`); `make drc-extra` on both new GDS files; and the four-state
+  and scan checks on the ECO's netlist. One clean-clone release was started on commit 14e1b47 and
+  stopped when build h of run 010 missed hold, so it gave no result.
+- The base's second full sign-off of build i gave `SIGNOFF PASS fdu: 30 passed`. The ECO
+  revision's full sign-off failed only `record` (`excepted_endpoints` 3,982 against the 3,980 of an
+  earlier build); `runs/signoff.csv` now holds its figures, and the full run has not been repeated.
 - The static drop is the block's own, with ideal supplies at its TopMetal1 straps. The chip's grid
   drop adds to it.
 - The timing models carry no on-chip variation. At the slow corner the block under its 5% derate
