@@ -112,7 +112,7 @@ Revisions and masks
 The base and the ECO revision share every front-end layer. The ECO is a metal-only change on the
 base's spare cells, so you can send the base to masks first and take the ECO later on new metal
 and via masks alone. A KLayout XOR of the ECO's GDS against the base's, layer by layer
-(``make eco-xor`` on the GDS of run 011), finds these mask layers different:
+(``make eco-xor`` on the GDS of runs 011 and 013), finds these mask layers different:
 
 .. list-table::
    :header-rows: 1

@@ -118,3 +118,12 @@ runs.
      - 0
      - 0
      - 0.967
+   * - 013
+     - 7f94f64
+     - make release of both revisions from a clean clone, release 1.1 (PASS, PASS under --release); hand-off views the same as a second build's
+     - +0.386
+     - 0
+     - +0.046 (fast)
+     - 0
+     - 0
+     - 0.967

@@ -6,27 +6,30 @@ phase per channel, forms 16 partial beams with eight complex multiply-accumulate
 each beam's fringe rotation. It is one flat block, `fdu`, in IHP SG13G2 at 120 MHz, with nine SRAMs.
 The specification is [doc/plan.rst](doc/plan.rst) with [doc/interface.rst](doc/interface.rst).
 
-![Placed fdu with its spare islands](runs/010-layout.png)
+![Placed fdu with its spare islands](runs/013-release.png)
 
 The picture shows the placed cells of the base by unit, the nine SRAMs by name and the 99 spare
 islands as black squares (each drawn at least 50 um wide). Cells that synthesis left without a unit
 name take the unit of most of the named cells on their nets. It is drawn by `make release-picture`
-(`flow/release_picture.py` and `flow/release_render.py`) from the base database of run 010, build i.
+(`flow/release_picture.py` and `flow/release_render.py`) from the base database of the release run,
+run 013, and has the same bytes as the picture of run 010.
 
-## Release 1.1, in progress
+## Release 1.1
 
-Release 1.1 gives the base spare cells and redoes the ECO as a metal-only change built from them.
-The RTL is still frozen at commit 508451b and the locked limits are unchanged. It is not released
-yet. Both revisions passed every sign-off check in the working build (runs 010 and 011) except the
-record of figures, which has since been updated; a `make release` from a clean clone and the kit's
-extra DRC rules on the new layouts have not been run. What changes from release 1.0:
+Release 1.1 is commit 7f94f64. It gives the base spare cells and redoes the ECO as a metal-only
+change built from them. The RTL is still frozen at commit 508451b and the locked limits are
+unchanged. A fresh clone of 7f94f64 ran `make release` in run 013 and gave
+`SIGNOFF PASS fdu: 29 passed` and `SIGNOFF PASS fdu_eco: 30 passed`, both under `--release`, with
+every own check, hand-off check, self-test and trial passing. In that clone sign-off's `lock` check
+was not applicable, since the specification's own copy of the limits lies outside a clone; run
+alone in the project's checkout on the same commit it passed for both revisions. Run 012 runs the
+kit's extra DRC rules on the same two GDS files and has no result yet. What changes from release 1.0:
 
 - The base layout carries 99 islands of spare cells (2,376 cells, 2.8% of the cell area), with
   a denser block of 12 islands at the weight slot's registers. Every cell lies within 150 um of an
   island, and the 99 spare flops sit on leaves of the `core_clk` register tree, on the core reset,
   and in the scan chains. The plan's Spare cells section describes them.
-- The routed base gets a scripted hold repair at the fast corner, which added 105 delay cells in
-  run 010.
+- The routed base gets a scripted hold repair at the fast corner, which added 105 delay cells.
 - The ECO revision is a metal-only change. It rewires 36 spare gates and flops and one spare diode
   of the base, adds, moves, resizes and removes no cell, and reroutes 112 nets. Sign-off's `frozen`
   check holds the base layers, placement, clock tree, ports, pins, pin order and outline with no
@@ -36,8 +39,9 @@ extra DRC rules on the new layouts have not been run. What changes from release 
   and TopMetal1 and TopMetal2 are unchanged. The base can therefore go to masks first, and the ECO
   costs those nine masks.
 - The GDS is written without time stamps and the SPEF with a fixed date line, so that a rebuild
-  reproduces every hand-off view's checksum. This was shown on two builds of the base's hand-off
-  views from one database, not yet on two builds from clean clones.
+  reproduces every hand-off view's checksum. In run 013 the clean clone's 15 views of each revision
+  had the same sha256 as those that the working build of runs 010 and 011 wrote from its own
+  databases (`make compare-views`).
 
 Release 1.0 is commit f3f1dc7, whose ECO added 28 cells to the base's layers. To rebuild it, clone
 the repository, check out f3f1dc7 and run `make release`. Its figures and checksums are in its own
@@ -45,9 +49,10 @@ README and in run 009.
 
 ## Targets and results
 
-The figures below come from run 010 (base, build i) and run 011 (ECO revision), both on commit
-ee510e3 in the working build, not yet from a clean clone. Slacks are the worst over both
-modes at the stated corner. Release 1.0's figures are in run 009.
+The figures below come from run 013, the release run of commit 7f94f64 from a clean clone, whose
+layouts are the same as those of runs 010 (base, build i) and 011 (ECO revision). The extra DRC
+rules come from run 012. Slacks are the worst over both modes at the stated corner. Release 1.0's
+figures are in run 009.
 
 | Target | Limit | Base | ECO | Source |
 |---|---|---|---|---|
@@ -71,7 +76,8 @@ modes at the stated corner. Release 1.0's figures are in run 009.
 | DRC, the kit's extra rules | clean | not yet run on release 1.1 (release 1.0: 0 markers on 862 rules, run 008) | not yet run | `make drc-extra` |
 | Coverage | 90% lines and branches | 99.1%, 98.7% | 99.1%, 98.7% | sign-off `coverage` |
 | Power on the sustained workload | | 63.76 mW | 63.77 mW | sign-off `power` |
-| Scan shift, 8 chains | every chain returns its pattern | 8 of 8, 6,157 flops (99 spares) | not yet run | `make scan-sim` |
+| Scan shift, 8 chains | every chain returns its pattern | 8 of 8, 6,157 flops (99 spares) | 8 of 8, 6,157 flops | `make scan-sim` |
+| Four-state check on the netlist, from unknown through reset | controls known, data known while valid | pass | pass | `make xcheck` |
 
 ## Hand-off views
 
@@ -90,6 +96,30 @@ as a macro.
 | `fdu_func.sdc`, `fdu_shift.sdc` | constraints of each mode, resolved on the layout |
 | `fdu_<mode>_<corner>.lib` | timing model of each mode at slow, typical and fast, with supply pins and port limits |
 | `fdu_<corner>.spef` | parasitics at slow, typical and fast |
+
+The sha256 of each view of release 1.1, as run 013 built it from a clean clone (`make handoff-sums`).
+A second build, the working build of runs 010 and 011, gave the same 15 checksums for each revision
+(`make compare-views`, run 013):
+
+| View | Base | ECO |
+|---|---|---|
+| `fdu.gds` | `344ca1cffe06b5fdfae987b1e2acce68aed25a01e718e1fb4ae341f6676b9928` | `400201221a86f8dd416a7c354e260ca599e520e6ee4bbad1f5b7fea4b14c464a` |
+| `fdu.lef` | `d9dd11e80788d2909f80a8bf5870a16d1d982569cb1f5ea6a7a0ed6c41fc61d6` | `d9dd11e80788d2909f80a8bf5870a16d1d982569cb1f5ea6a7a0ed6c41fc61d6` |
+| `fdu.v` | `6b85901c84df73081c5c3b2501fd05dbdf768a50518c07a9753fa88830738008` | `519c593aa49b94de0d51aa42ca872fdd6430f60990b5840eae2f5e48254d7441` |
+| `fdu_pg.v` | `5807cf3db127b9c51b24db3bb69bd358e28bd6427096d80a402221244b877d67` | `6725eb62ea528ef8fbf49f6035327beb91b792e490673e087a2e082c279242c2` |
+| `fdu_func.sdc` | `7c0bffef6fab48d2bb8e1687985f0fb6d74a5813bc316b3f36d32dbe83e066de` | `7c0bffef6fab48d2bb8e1687985f0fb6d74a5813bc316b3f36d32dbe83e066de` |
+| `fdu_shift.sdc` | `b7cf6bb4ffc9829aac869148bd9f9b5756fad8bd46bfd21d7b969fd97c52773e` | `b7cf6bb4ffc9829aac869148bd9f9b5756fad8bd46bfd21d7b969fd97c52773e` |
+| `fdu_func_slow.lib` | `3e65fe36039631af66b57d3dc4d2cd3654d4b35622c0d306306f29ebc437d567` | `9ef233450a29c819221451969e28f66613bb315682795cdb72b5dea8bb725957` |
+| `fdu_func_typical.lib` | `ed24bace5923caeeb06527be94e4f732a89bdcf0426c9a9af2f939d5fe00ff5e` | `252e2b18298c748426c4e422c9324fb7207edcc727e93398e37145ee27d6eddf` |
+| `fdu_func_fast.lib` | `3526c7c8dec4ff5f21525a164134db34fff004621c071fa9464e28e289b75c94` | `392c644870f0d8dbad726660d2b7cfb53fc3e08d354b07b41b86f1bb78f04573` |
+| `fdu_shift_slow.lib` | `7a9d0c65775d530355c930d0d9e5f1ae10e47e5940d45552bfdaf6a2de59c15f` | `28c42663337160513a79000ff824163b0568f4fea609679a0a251ae1cd642d01` |
+| `fdu_shift_typical.lib` | `fee21d84b32bee37d3158e7bf0f663cea8df1e8a288bddf324e16fb057b1aed2` | `125fa1231999befc6f6763179ab9bb6739d63fbcbf4452a45d5dbcd93fd76767` |
+| `fdu_shift_fast.lib` | `8ace7566afb5b68cfc556e1346a3a9ddaa875588afbf7d583f40954c81e5a174` | `b38316086814887eaa20f06ac07a7ffc3fb717062a3b0844cb345e2b6bbdbc4a` |
+| `fdu_slow.spef` | `0f09393f1a647f32f6892b01ab730e6cb7f8cb3c0335b750b23a8c47d25a0c88` | `54c6b5aab5ef7702677bf8bcb29bba98b927ae79889459aebd785f2e6a8b3272` |
+| `fdu_typical.spef` | `f6425585710ac7d6b890f66e2937164f7f4aafa64175fa6b6a08c3140a2e51ad` | `4086c07df91522325626c6cbd8fe7a1e8bbf5d5fbb36c854b36d948b83a14291` |
+| `fdu_fast.spef` | `6d3182cf0850b45b741bc653dacad7092483aaf14ba66a4acb579af9349d5847` | `1958ced2cdacb63cc5c4d922a68912f9433aea19d14c38598cd5193abad4d03f` |
+
+The two revisions' LEF and constraints are the same, because the ECO changes nothing at the edge.
 
 The sha256 of each view of release 1.0, as run 009 built it:
 
@@ -111,10 +141,9 @@ The sha256 of each view of release 1.0, as run 009 built it:
 | `fdu_typical.spef` | `a8ee652070f6d041c8be836400073b00136f5683be8e70c994154150bfd7ff71` | `ae35ad3c773fd361095ed6883d882e230a4b7682e8cd7b7205361684124fb3f1` |
 | `fdu_fast.spef` | `fd4ff555523ea89bc7c9d99d734059ae9bf5c8dd9ffc2f3f904351abc3c37c24` | `94d29695be5772cee1127aa48ed30511769cb40c2701f70e40096831c29f291b` |
 
-These are release 1.0's views. That GDS carried the time of its writing, so a rebuild gave the same
-layout with another sha256; the flow now writes neither time stamps in the GDS nor a date in the
-SPEF. The two revisions' LEF and constraints are the same, because the ECO changes nothing at the
-edge. Release 1.1's views are not built yet.
+Release 1.0's GDS carried the time of its writing, so a rebuild of f3f1dc7 gives the same layout
+with another sha256 for `fdu.gds`; release 1.1's flow writes neither time stamps in the GDS nor a
+date in the SPEF.
 
 ## Status
 
@@ -122,20 +151,18 @@ Closed: the specification, the reference model, the RTL (frozen at commit 508451
 self-checking testbench with twelve runs, the constraints for `func` and `shift`, the flow to GDS
 with scan, spare islands, clock trees, routing and a scripted clock ECO, the ECO revision as a
 metal-only change on the spares (its RTL and testbench patches in `eco/`, its own reference trace
-and its script on the frozen base database), release 1.0 (runs 008 and 009), and for release 1.1
-the spare islands, the metal-only ECO, both revisions' sign-off checks in the working build (runs
-010 and 011) and the layer XOR that limits the ECO to metal and via masks.
+and its script on the frozen base database), release 1.0 (runs 008 and 009), and release 1.1
+(runs 010 to 013): the spare islands, the metal-only ECO, the layer XOR that limits the ECO to metal
+and via masks, `make release` of both revisions from a clean clone with its hand-off views, and the
+comparison of those views with a second build.
 
 Open and known:
 
-- Release 1.1 is not released. Still to run on it: `make release` from a clean clone, with the
-  hand-off views of both revisions, their checks and trial; a comparison of those views with a
-  second build (`make compare-views`); `make drc-extra` on both new GDS files; and the four-state
-  and scan checks on the ECO's netlist. One clean-clone release was started on commit 14e1b47 and
-  stopped when build h of run 010 missed hold, so it gave no result.
-- The base's second full sign-off of build i gave `SIGNOFF PASS fdu: 30 passed`. The ECO
-  revision's full sign-off failed only `record` (`excepted_endpoints` 3,982 against the 3,980 of an
-  earlier build); `runs/signoff.csv` now holds its figures, and the full run has not been repeated.
+- In the clean clone of run 013, sign-off's `lock` check was not applicable, since the
+  specification's own copy of the limits is not beside a clone; it passed when run alone in the
+  project's checkout on the same commit.
+- The kit's extra DRC rules (`make drc-extra`, run 012) are running on both release 1.1 GDS files
+  and have no result yet.
 - The static drop is the block's own, with ideal supplies at its TopMetal1 straps. The chip's grid
   drop adds to it.
 - The timing models carry no on-chip variation. At the slow corner the block under its 5% derate
@@ -195,7 +222,7 @@ its testbench's own checks, and the flow through placement with the floorplan ch
 | `make compare-views VIEWS_B=DIR` | compares the hand-off views of two builds by checksum; `make compare-views-selftest` shows it failing on an altered copy |
 | `make eco-bench` | every bench run of the ECO revision |
 | `make signoff` | both revisions from a clean checkout to GDS, each sign-off run, the project's own checks and the hand-off views with their checks (1 h 35 min in run 007) |
-| `make release` | the same with sign-off's release bars (1 h 47 min in run 009) |
+| `make release` | the same with sign-off's release bars (2 h 29 min in run 013, beside two runs of `make drc-extra`) |
 | `make drc-extra` | sign-off's `drc` check with the kit's extra rules, on 8 cores, for one revision (3 h 14 min on the base in run 008) |
 | `make drc-extra-direct` | the kit's full deck run directly in KLayout, in deep or tiled mode, as a stand-in where sign-off cannot finish |
 | `make ci` | the test command |
