@@ -118,6 +118,15 @@ runs.
      - 0
      - 0
      - 0.967
+   * - 012
+     - 7f94f64
+     - the kit's extra DRC rules on the GDS of runs 010 and 011, the same files as run 013's (PASS, 862 rules, both revisions)
+     - -
+     - -
+     - -
+     - -
+     - 0 (862 rules)
+     - -
    * - 013
      - 7f94f64
      - make release of both revisions from a clean clone, release 1.1 (PASS, PASS under --release); hand-off views the same as a second build's

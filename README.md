@@ -22,8 +22,8 @@ unchanged. A fresh clone of 7f94f64 ran `make release` in run 013 and gave
 `SIGNOFF PASS fdu: 29 passed` and `SIGNOFF PASS fdu_eco: 30 passed`, both under `--release`, with
 every own check, hand-off check, self-test and trial passing. In that clone sign-off's `lock` check
 was not applicable, since the specification's own copy of the limits lies outside a clone; run
-alone in the project's checkout on the same commit it passed for both revisions. Run 012 runs the
-kit's extra DRC rules on the same two GDS files and has no result yet. What changes from release 1.0:
+alone in the project's checkout on the same commit it passed for both revisions. Run 012 ran the
+kit's extra DRC rules on the same two GDS files: 0 markers on 862 rules in each. What changes from release 1.0:
 
 - The base layout carries 99 islands of spare cells (2,376 cells, 2.8% of the cell area), with
   a denser block of 12 islands at the weight slot's registers. Every cell lies within 150 um of an
@@ -73,7 +73,7 @@ figures are in run 009.
 | Frame cycles, sustained workload | <= 4,096 | 4,096 | 4,096 | bench `workload` |
 | Routing layers | Metal1 to Metal5, supply on TopMetal1 | met | met | sign-off `routing`, `grid` |
 | DRC, the kit's main rules, and LVS | clean | 0 markers, 12 of 12 | 0 markers, 12 of 12 | sign-off `drc`, `lvs` |
-| DRC, the kit's extra rules | clean | not yet run on release 1.1 (release 1.0: 0 markers on 862 rules, run 008) | not yet run | `make drc-extra` |
+| DRC, the kit's extra rules | clean | 0 markers on 862 rules (run 012) | 0 markers on 862 rules (run 012) | `make drc-extra` |
 | Coverage | 90% lines and branches | 99.1%, 98.7% | 99.1%, 98.7% | sign-off `coverage` |
 | Power on the sustained workload | | 63.76 mW | 63.77 mW | sign-off `power` |
 | Scan shift, 8 chains | every chain returns its pattern | 8 of 8, 6,157 flops (99 spares) | 8 of 8, 6,157 flops | `make scan-sim` |
@@ -153,7 +153,7 @@ with scan, spare islands, clock trees, routing and a scripted clock ECO, the ECO
 metal-only change on the spares (its RTL and testbench patches in `eco/`, its own reference trace
 and its script on the frozen base database), release 1.0 (runs 008 and 009), and release 1.1
 (runs 010 to 013): the spare islands, the metal-only ECO, the layer XOR that limits the ECO to metal
-and via masks, `make release` of both revisions from a clean clone with its hand-off views, and the
+and via masks, the kit's extra DRC rules on both layouts, `make release` of both revisions from a clean clone with its hand-off views, and the
 comparison of those views with a second build.
 
 Open and known:
@@ -161,8 +161,6 @@ Open and known:
 - In the clean clone of run 013, sign-off's `lock` check was not applicable, since the
   specification's own copy of the limits is not beside a clone; it passed when run alone in the
   project's checkout on the same commit.
-- The kit's extra DRC rules (`make drc-extra`, run 012) are running on both release 1.1 GDS files
-  and have no result yet.
 - The static drop is the block's own, with ideal supplies at its TopMetal1 straps. The chip's grid
   drop adds to it.
 - The timing models carry no on-chip variation. At the slow corner the block under its 5% derate
@@ -223,7 +221,7 @@ its testbench's own checks, and the flow through placement with the floorplan ch
 | `make eco-bench` | every bench run of the ECO revision |
 | `make signoff` | both revisions from a clean checkout to GDS, each sign-off run, the project's own checks and the hand-off views with their checks (1 h 35 min in run 007) |
 | `make release` | the same with sign-off's release bars (2 h 29 min in run 013, beside two runs of `make drc-extra`) |
-| `make drc-extra` | sign-off's `drc` check with the kit's extra rules, on 8 cores, for one revision (3 h 14 min on the base in run 008) |
+| `make drc-extra` | sign-off's `drc` check with the kit's extra rules, on `DRC_EXTRA_JOBS` cores (8 by default), for one revision (3 h 25 min on the base on 3 cores in run 012; its latch-up part runs on one core) |
 | `make drc-extra-direct` | the kit's full deck run directly in KLayout, in deep or tiled mode, as a stand-in where sign-off cannot finish |
 | `make ci` | the test command |
 
