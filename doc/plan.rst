@@ -588,8 +588,8 @@ the level of its reset pin.
 Known weaknesses of the testbench
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Sign-off's mutant draw leaves four survivors that no test at the ports reaches, and the bar passes
-with them.
+Sign-off's mutant draws leave survivors that no test at the ports reaches: four in the draw over
+the whole RTL and one in the draw over the control logic (run 013). The bars pass with them.
 
 * Two mutants of the early-read logic in ``fdu_advance`` keep the weights identical and move only
   the cycle in which a pending word for macro 0 or 1 is written, by up to 32 cycles. The interface

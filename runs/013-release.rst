@@ -121,5 +121,8 @@ an altered byte under the old sum, a missing view, an unreadable line in the che
 missing list. The two
 builds ran on one machine with one set of tools; a build on another machine was not run.
 
+In the same session, ``.ci/run`` on a fresh clone of commit 29c4031 (this record's first commit),
+with HOME set to a new, empty folder, passed in about 17 minutes.
+
 What was not run here: the kit's extra DRC rules (run 012), a density check, and any check inside
 the kit's SRAM macros.

@@ -153,14 +153,16 @@ with scan, spare islands, clock trees, routing and a scripted clock ECO, the ECO
 metal-only change on the spares (its RTL and testbench patches in `eco/`, its own reference trace
 and its script on the frozen base database), release 1.0 (runs 008 and 009), and release 1.1
 (runs 010 to 013): the spare islands, the metal-only ECO, the layer XOR that limits the ECO to metal
-and via masks, the kit's extra DRC rules on both layouts, `make release` of both revisions from a clean clone with its hand-off views, and the
-comparison of those views with a second build.
+and via masks, the kit's extra DRC rules on both layouts, `make release` of both revisions from a
+clean clone with its hand-off views, and the comparison of those views with a second build.
 
 Open and known:
 
 - In the clean clone of run 013, sign-off's `lock` check was not applicable, since the
   specification's own copy of the limits is not beside a clone; it passed when run alone in the
   project's checkout on the same commit.
+- The two builds whose views were compared ran on one machine with one set of tools. A build on
+  another machine has not been compared.
 - The static drop is the block's own, with ideal supplies at its TopMetal1 straps. The chip's grid
   drop adds to it.
 - The timing models carry no on-chip variation. At the slow corner the block under its 5% derate
