@@ -387,6 +387,29 @@ check-clocks-selftest: $(FLOW_DIR)/fdu_final.odb
 	    echo "check-clocks-selftest: a 0.01 ns skew limit failed, as it must"; \
 	else echo "check-clocks-selftest: a 0.01 ns skew limit did not fail"; exit 1; fi
 
+# Power by unit and class from sign-off's power run of this revision
+POWER_DIR := build/signoff/$(if $(filter eco,$(REVISION)),fdu_eco,fdu)
+.PHONY: power-breakdown power-breakdown-selftest
+power-breakdown:
+	@mkdir -p $(FLOW_DIR)/reports
+	INPUT_DB=$(POWER_DIR)/layout/final.odb OUTPUT=$(FLOW_DIR)/reports/power_netlist.tsv \
+	    $(OPENROAD) scripts/power_netlist.tcl
+	$(PYTHON_EXE) scripts/power_breakdown.py $(POWER_DIR) $(FLOW_DIR)/reports/power_netlist.tsv $(FLOW_DIR)/reports/power_breakdown.txt
+	@cat $(FLOW_DIR)/reports/power_breakdown.txt
+
+# The breakdown must fail on a power table that has lost one flop's row
+power-breakdown-selftest: power-breakdown
+	@rm -rf $(FLOW_DIR)/power_selftest
+	@mkdir -p $(FLOW_DIR)/power_selftest/power
+	@ln -s $(abspath $(POWER_DIR))/report.json $(abspath $(POWER_DIR))/activity $(FLOW_DIR)/power_selftest/
+	@awk -F '\t' '!dropped && $$2 ~ /sdfrbpq/ {dropped = 1; next} {print}' $(POWER_DIR)/power/instances.tsv \
+	    > $(FLOW_DIR)/power_selftest/power/instances.tsv
+	@if $(PYTHON_EXE) scripts/power_breakdown.py $(FLOW_DIR)/power_selftest $(FLOW_DIR)/reports/power_netlist.tsv \
+	    $(FLOW_DIR)/power_selftest/breakdown.txt > $(FLOW_DIR)/power_selftest/log.txt 2>&1; then \
+	    echo "power-breakdown-selftest: a table without one flop passed"; exit 1; fi
+	@grep 'power_breakdown: 1 instances of the netlist have no power row' $(FLOW_DIR)/power_selftest/log.txt
+	@echo "power-breakdown-selftest: a table without one flop failed, as it must"
+
 # Timing at the slow corner in each mode, ideal clocks
 $(FLOW_DIR)/stamps/timing.sha: $(FLOW_DIR)/7_detail.odb FORCE
 	@$(STAMP) $@ flow/timing.tcl constraints/fdu_func.sdc constraints/fdu_shift.sdc $(FLOW_DIR)/7_detail.odb $(OPEN)
@@ -457,7 +480,8 @@ ci-eco: eco-function eco-trace-check eco-trace-check-fault eco-trace-bench-fault
 # routed database and its own copy of the sources.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
-OWN_CHECKS := check-clocks check-clocks-selftest scan-chains scan-chains-selftest check-spares check-spares-selftest
+OWN_CHECKS := check-clocks check-clocks-selftest scan-chains scan-chains-selftest check-spares check-spares-selftest \
+    power-breakdown power-breakdown-selftest
 LATER_CHECKS := scan-sim scan-sim-fault xcheck xcheck-fault
 ifeq ($(REVISION),eco)
 OWN_CHECKS += eco-xor eco-xor-selftest
