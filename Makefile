@@ -130,7 +130,7 @@ detail: $(FLOW_DIR)/7_detail.odb
 
 # Delay cells at the macro inputs, clock trees, and repair at both corners
 $(FLOW_DIR)/stamps/cts.sha: $(FLOW_DIR)/7_detail.odb FORCE
-	@$(STAMP) $@ flow/cts.tcl $(FLOW_DIR)/7_detail.odb $(OPEN)
+	@$(STAMP) $@ flow/cts.tcl flow/clock_sizing.tcl $(FLOW_DIR)/7_detail.odb $(OPEN)
 $(FLOW_DIR)/8_cts.odb: $(FLOW_DIR)/stamps/cts.sha
 	$(call run,cts,CORNERS="slow fast" INPUT_DB=$(FLOW_DIR)/7_detail.odb $(OPENROAD) flow/cts.tcl)
 cts: $(FLOW_DIR)/8_cts.odb

@@ -203,3 +203,69 @@ with spares (run 010 of the run records) to work the cases on.
      - minor
      - The figures are those of the signed-off base, and the 2 to 3% is the plan's own budget.
      - this document
+
+Power recovery
+--------------
+
+The plan's Power section, with the breakdown of release 1.1 and the clock sizing script, was checked
+against the requirements by reading, and by timing the sizing's decisions on release 1.1's routed
+database with sign-off's extracted parasitics. The fixes are in the committed script and plan.
+
+.. list-table:: Findings on the power recovery
+   :header-rows: 1
+   :widths: 5 30 9 34 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Q1
+     - The sizing is judged with placement parasitics and a guard of 0.02 ns, but routed arrivals
+       differ by far more. On release 1.1's routed database the leaves sized alone gave 0.652 ns of
+       skew, over the 0.6 ns limit, and the whole sizing 0.597 ns, against 0.469 ns from placement
+       parasitics. Smaller leaves unload their parents, so the lanes' gated registers, the earliest,
+       arrive earlier still.
+     - serious
+     - Branch buffers above the clock gates are sized too, and a second round steps branches from
+       ``sg13g2_buf_8`` to ``sg13g2_buf_4``, which moves the earliest registers about 0.05 ns later.
+       Every build is judged on routed parasitics by ``make check-clocks``, and the runs record the
+       skew at the tree stage and after routing.
+     - ``make check-clocks`` in both modes; runs 015 and 016
+   * - Q2
+     - The latest arrival that the sizing keeps is a macro clock pin (``u_ct_bank3``), but branch
+       buffers were stepped down on register arrivals alone. The FIFO macro's clock pin then came
+       later than that limit, and nothing checked it.
+     - moderate
+     - Macro clock pins join the arrival test of every branch, and leaf buffers that drive a macro
+       keep their size.
+     - ``make check-clocks`` over registers and macro clock pins; sign-off ``slack`` hold at fast
+   * - Q3
+     - With ``sg13g2_buf_4`` leaves the worst clock-pin slew at typical rose from 62 to 116 ps on
+       release 1.1's wires, and ``flow/clock_eco.tcl`` later moves distant sinks onto a leaf up to
+       150 um away without checking the leaf's size. One such move adds about 28 ps.
+     - moderate
+     - None in the script. The rebuilt base is judged by sign-off's clock-pin slew limit of 150 ps
+       at typical, in both revisions.
+     - sign-off ``clocks`` (``clock_slew_ps``) in runs 015 and 016
+   * - Q4
+     - A table of the release's clock nets, written for the review, held an object handle where it
+       claimed a wire length, so leaf loads could not be judged from it.
+     - minor
+     - The table is not part of the project. ``scripts/power_netlist.tcl`` writes no wire column.
+     - none needed
+   * - Q5
+     - The plan says that the metal-only ECO puts a spare delay cell in series where a new path
+       misses hold, but ``flow/eco_weight_slot.py`` has no such step, and the base's hold slack at
+       fast falls after the sizing.
+     - moderate
+     - The plan now says that the weight-slot change has needed no delay cell, that the script does
+       not time hold, and that sign-off's hold at fast on the ECO revision judges it.
+     - sign-off ``slack`` hold at fast on the ECO revision (run 016)
+
+The check found no fault in these: no clock gate or enable is added, so the function and the port
+trace are as before; no cell on the advance decision's path changes; no new gated clock exists in
+scan shift; insertion stays under 2.7 ns; the port registers stay within 300 ps of the mean arrival;
+a spare flop 150 um from an ``sg13g2_buf_4`` leaf sees about 90 ps of slew at typical; the spare
+flops stay clocked, so the ECO keeps its flops on existing leaves; and the flops' clock-pin energy at
+typical is flat against the slower edges of smaller leaves.

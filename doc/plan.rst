@@ -365,8 +365,8 @@ sync enters on the north edge and the test ports on the south edge. The placemen
 ``fdu_advance`` and its register copies, which keeps their neighbourhood loose for the spare islands
 of the next section.
 
-Power
------
+Power grid
+----------
 
 Metal1 follows the rows. In SG13G2 Metal5 is horizontal and TopMetal1 vertical. Metal5 carries
 horizontal straps, which also cross the SRAMs' vertical Metal4 supply pins (``VDD!``, ``VDDARRAY!``
@@ -374,6 +374,191 @@ and ``VSS!``). TopMetal1 carries vertical straps, which are the block's supply p
 horizontal TopMetal2 crosses them. TopMetal2 is left to the chip. Metal5 is the only layer that can
 carry signals over a macro, so the strap pitch leaves it most of its tracks. Static IR drop is at most
 3% on each rail at the workload's power. Signals use Metal1 to Metal5.
+
+Power
+-----
+
+The power goal is at most 57.0 mW on the sustained workload, at the typical corner in ``func`` mode,
+as sign-off measures it from the workload's gate-level activity. Release 1.1 drew 63.76 mW in the
+base. Its breakdown (run 014, ``make power-breakdown``) shows where that goes.
+
+.. list-table:: Release 1.1 base by class (run 014)
+   :header-rows: 1
+
+   * - Class
+     - mW
+     - Main consumers
+   * - Clock
+     - 22.75
+     - 1,204 leaf buffers (13.15 mW), 350 buffers above them (8.07), 374 dummy loads (1.11)
+   * - Sequential
+     - 19.76
+     - 6,157 flops, 93% of it internal power, drawn mostly at the clock pins
+   * - Combinational
+     - 13.55
+     - logic, repair and hold cells
+   * - Macro
+     - 7.70
+     - the four weight macros (6.00), the corner-turn banks (1.32), the FIFO (0.38)
+
+Internal power is 45.75 mW and switching power 18.00 mW. Leakage (0.016 mW) does not count at
+this corner.
+
+.. list-table:: Release 1.1 base by unit, mW (run 014)
+   :header-rows: 1
+
+   * - Unit
+     - Clock
+     - Sequential
+     - Combinational
+     - Macro
+     - Total
+   * - Lanes
+     - 6.44
+     - 8.97
+     - 8.80
+     - 0
+     - 24.20
+   * - Weight store
+     - 0.80
+     - 1.54
+     - 0.37
+     - 6.00
+     - 8.71
+   * - Clock trunk (shared by several units)
+     - 8.26
+     - 0
+     - 0
+     - 0
+     - 8.26
+   * - Delay rotator
+     - 2.12
+     - 1.55
+     - 1.81
+     - 0
+     - 5.48
+   * - Fringe rotator
+     - 2.10
+     - 1.58
+     - 1.07
+     - 0
+     - 4.76
+   * - Input parser
+     - 1.06
+     - 2.62
+     - 0.80
+     - 0
+     - 4.48
+   * - Corner turn
+     - 0.52
+     - 1.05
+     - 0.46
+     - 1.32
+     - 3.35
+   * - Output
+     - 1.06
+     - 1.31
+     - 0.11
+     - 0.38
+     - 2.86
+   * - Spare cells
+     - 0.23
+     - 0.54
+     - 0.02
+     - 0
+     - 0.79
+   * - Advance control
+     - 0.17
+     - 0.58
+     - 0.05
+     - 0
+     - 0.79
+   * - Ports, scan and reset synchronizers
+     - 0
+     - 0.02
+     - 0.06
+     - 0
+     - 0.08
+
+A clock cell belongs to the unit of every register below it, or to the trunk where they span units.
+A logic cell belongs to the unit of the nearest register or macro that its output reaches.
+
+The tree builder gave every clock buffer the largest size, ``sg13g2_buf_16``, and the leaves hold
+only 5.3 registers on average. A leaf buffer drives at most eight clock pins within 60 um, which a
+``sg13g2_buf_4`` drives with a sharp edge, and a ``sg13g2_buf_16`` has 4.6 times the input
+capacitance of a ``sg13g2_buf_4`` and about four times its internal energy. The leaf buffers are
+therefore the largest single consumer that can be cut without touching the function. The tree's
+skew of 0.58 ns is close to its 0.6 ns limit, though, and comes from the gated branches, which the
+tree builder balances coarsely. A uniform change of the leaves breaks it. Smaller leaves on every
+register tree, for example, moved the latest register by 0.07 ns and left the earliest, which hang
+directly on clock gates, where they were.
+
+The other classes offer less. Of the 6,157 flops, 1,844 are clocked while their output changes in
+under 1% of their clock cycles, for 3.9 mW of internal power, and 1.55 mW of it lies in the
+parser's configuration and status registers. Gating them needs RTL changes, against a bench and a
+port trace that must stay as they are. The 99 spare flops take 0.54 mW and their own leaf buffers
+0.20 mW, so stopping their clock saves under 0.8 mW. Every SRAM read is used, since the macros are
+read only in cycles that step the pipeline, and their read counts per frame are the architecture's:
+2,048 per weight macro, 2,048 per corner-turn bank for the frame that it holds. Their input buses
+toggle while the macros are idle, because one address and one write-data bus serve every bank, but
+that reaches only the macros' input pins and their delay cells. Logic above the smallest drive
+strength takes 2.2 mW.
+
+The measures are therefore taken on the clock tree, after it is built and before timing repair
+(``flow/clock_sizing.tcl``):
+
+#. The tree builder's dummy loads are removed. They only slow early branches, and smaller buffers
+   slow them instead.
+#. Every leaf buffer that drives only register clock pins starts at ``sg13g2_buf_4``. A leaf whose
+   latest register then arrives later than 0.02 ns before its clock's latest arrival from the tree
+   steps up to ``sg13g2_buf_8``, and then to ``sg13g2_buf_16``, until no leaf does.
+#. Every ``sg13g2_buf_16`` above the leaves whose registers and macros all have that room steps
+   down to ``sg13g2_buf_8``. Round by round, each one with a late register or macro below steps
+   back up, until none is late. A buffer that drives a register or macro clock pin directly is
+   left as it is. A clock gate passes the clock on, so a buffer that drives one is a branch.
+#. The same is done once more from ``sg13g2_buf_8`` to ``sg13g2_buf_4``.
+
+The latest arrival of each clock, and so its insertion delay, stays as the tree builder left it.
+The earliest registers, the lanes' gated registers, move later, because the branches above their
+clock gates have the most room, so skew falls. Each measure was judged at the clock-tree stage on
+release 1.1's database with the workload's activity and placement parasitics (run 014).
+
+.. list-table:: Budget at the clock-tree stage (run 014)
+   :header-rows: 1
+
+   * - Step
+     - Estimate at typical (mW)
+     - Skew at slow (ns)
+   * - Release 1.1 tree
+     - 64.5
+     - 0.511
+   * - Dummy loads removed
+     - 62.8
+     - 0.521
+   * - Leaves sized
+     - 55.0
+     - 0.529
+   * - Branches sized to ``sg13g2_buf_8``
+     - 54.3
+     - 0.440
+   * - Branches sized to ``sg13g2_buf_4``
+     - 54.2
+     - 0.389
+
+The estimate reads 0.7 mW above sign-off's figure on release 1.1, so the base should come to about
+54 mW. The ECO revision adds about 0.01 mW, as it did in release 1.1, which leaves about 3 mW of
+margin under the goal for both revisions. Skew from placement parasitics reads low, because the
+routed tree's earliest registers arrive about 0.2 ns earlier than the estimate gives and its latest
+about 0.15 ns earlier. On release 1.1 the estimate gave 0.511 ns and the routed tree 0.58 ns, so the
+last step, which adds about 0.05 ns of room, is taken for skew rather than for power.
+
+The rebuilt base draws 53.36 mW and the ECO revision 53.37 mW (runs 015 and 016), with 12.47 mW of
+clock power in place of 22.75 mW. Routed, the skew at slow is 0.482 ns and the insertion 2.284 ns.
+The worst clock-pin slew at typical rose from 62 to 128 ps, against sign-off's limit of 150 ps.
+
+The measures that the breakdown also shows, clock gates on the parser's registers, gated spare
+flops and cell power recovery, are held back for a later revision, since the goal is met without
+them. The RTL is therefore unchanged.
 
 Scan
 ----
@@ -489,8 +674,10 @@ A metal-only change connects spares as follows:
 #. Use a spare flop for each new register. Its data input moves from the tie to the next-state
    logic, and its output net, which already carries the scan chain, gets the new loads. Its clock,
    reset and scan connections stay.
-#. Where a new path misses hold, put a spare delay cell in series. Where a rewired net breaks the
-   antenna rule, connect the nearest free spare diode to it and route it again.
+#. Where a new path would miss hold, put a spare delay cell in series. The weight-slot change has
+   needed none so far, and ``flow/eco_weight_slot.py`` does not time hold, so sign-off's hold at
+   fast on the ECO revision judges it. Where a rewired net breaks the antenna rule, connect the
+   nearest free spare diode to it and route it again.
 #. Remove the wires of every net whose pins changed, the tie nets included, and route them again.
    No cell is added, moved, resized or removed, fill included, and the tree is untouched.
 

@@ -226,6 +226,16 @@ read_sdc constraints/fdu_flow.sdc
 estimate_parasitics -placement
 report_clock_skew
 
+# Size the tree's buffers for power. Leaf and branch buffers step down
+# wherever each clock's latest register arrival holds, and the dummy loads
+# go, since smaller leaves delay the early branches instead.
+source flow/clock_sizing.tcl
+remove_clock_dummies
+size_clock_leaves $clock_leaf_sizes $clock_sizing_guard
+size_clock_branches $clock_root_buffer $clock_branch_buffer $clock_sizing_guard
+size_clock_branches $clock_branch_buffer [lindex $clock_leaf_sizes 0] $clock_sizing_guard
+report_clock_skew
+
 # Repair setup, then hold at both corners with a small margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 unset_dont_use $hold_cells_allowed

@@ -140,6 +140,13 @@ set clock_fanout_limit 8
 set clock_cluster_diameter 60
 set clock_buffer_distance 400
 
+# Clock buffer sizing after the tree: leaf sizes, smallest first, the
+# branch buffers' smaller size, and the margin in ns under each clock's
+# latest register arrival that a smaller buffer must keep
+set clock_leaf_sizes {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_branch_buffer sg13g2_buf_8
+set clock_sizing_guard 0.02
+
 # Clock nets are routed on Metal4 and Metal5, so their estimate takes
 # Metal4's resistance, under a third of the platform's default for clocks
 set clock_wire_layer Metal4
