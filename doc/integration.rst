@@ -98,6 +98,8 @@ The chip connects them from horizontal TopMetal2, which the block leaves free. I
 Metal5 straps carry the supply over the rows and the SRAMs, whose Metal4 supply pins they cross, and
 Metal1 rails follow the rows. Signals stay on Metal1 to Metal5. The block's own static drop is at most
 3% on each rail at the sustained workload's power, and the chip's grid drop comes on top of it.
+On that workload, at the typical corner in ``func`` mode, the block draws 53.4 mW in either
+revision (runs 015 and 016).
 
 Configuration after power-up
 ----------------------------
@@ -112,7 +114,7 @@ Revisions and masks
 The base and the ECO revision share every front-end layer. The ECO is a metal-only change on the
 base's spare cells, so you can send the base to masks first and take the ECO later on new metal
 and via masks alone. A KLayout XOR of the ECO's GDS against the base's, layer by layer
-(``make eco-xor`` on the GDS of runs 011 and 013), finds these mask layers different:
+(``make eco-xor`` on the GDS of runs 016 and 017), finds these mask layers different:
 
 .. list-table::
    :header-rows: 1

@@ -136,3 +136,48 @@ runs.
      - 0
      - 0
      - 0.967
+   * - 014
+     - 2334897
+     - power breakdown of release 1.1's base (63.76 mW) and clock sizing trials at the tree stage
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 0.967
+   * - 015
+     - aabf45d
+     - base with the clock sizing, four builds; build d whole sign-off (all 29 but the record), 53.36 mW
+     - +0.368
+     - 0
+     - +0.056 (fast)
+     - 0
+     - 0
+     - 0.923
+   * - 016
+     - aabf45d
+     - metal-only ECO on run 015's base, whole sign-off (all 30 but the record), 53.37 mW, layer XOR (PASS)
+     - +0.368
+     - 0
+     - +0.056 (fast)
+     - 0
+     - 0
+     - 0.923
+   * - 017
+     - aabf45d
+     - make release of both revisions from a clean clone, release 1.2 (PASS, PASS under --release); base views the same as a second build's
+     - +0.368
+     - 0
+     - +0.056 (fast)
+     - 0
+     - 0
+     - 0.923
+   * - 018
+     - aabf45d
+     - the kit's extra DRC rules on the GDS of runs 015 and 016, the same files as run 017's (running)
+     - -
+     - -
+     - -
+     - -
+     - not finished
+     - -
