@@ -27,11 +27,11 @@ as the working build's of runs 015 and 016. The GDS files have sha256 ``9975cd1b
 ``6aae3c4f...`` (ECO revision), the files that run 018 checked with the kit's extra rules. The
 release picture, ``runs/017-release.png``, has the same bytes as the working build's.
 
-``make compare-views`` of the working build's base views against the clone's gave ``PASS, 15 views
-the same``, and its self-test judged 6 of 6 cases as they must be.
+``make compare-views`` of the working build's views against the clone's gave ``PASS, 15 views the
+same`` for each revision, and its self-test judged 6 of 6 cases as they must be.
 
 Every own check of both revisions passed in the clone with its self-test or fault: ``check-clocks``,
 ``scan-chains``, ``check-spares``, ``power-breakdown``, ``scan-sim``, ``xcheck``, and for the ECO
-revision ``eco-xor`` (nine metal and via layers differ, no base layer). The base's hand-off views
-passed ``handoff-check``, its self-tests and the trial top with its fault. The ECO revision's
-hand-off views were still being built and checked when this record was first written.
+revision ``eco-xor`` (nine metal and via layers differ, no base layer). The hand-off views of both
+revisions passed ``handoff-check``, its self-tests and the trial top with its fault. The run ended
+at 11:22 UTC, after 2 h 39 min, with exit status 0.

@@ -165,7 +165,7 @@ runs.
      - 0.923
    * - 017
      - aabf45d
-     - make release of both revisions from a clean clone, release 1.2 (PASS, PASS under --release); base views the same as a second build's
+     - make release of both revisions from a clean clone, release 1.2 (PASS, PASS under --release); hand-off views the same as a second build's
      - +0.368
      - 0
      - +0.056 (fast)

@@ -20,9 +20,8 @@ Release 1.2 cuts the power on the sustained workload from 63.76 to 53.36 mW in t
 63.77 to 53.37 mW in the ECO revision, under the goal of 57.0 mW, with every other target held. Release
 1.2 is commit aabf45d, which run 017 built from a clean clone with `make release`:
 `SIGNOFF PASS fdu: 29 passed` and `SIGNOFF PASS fdu_eco: 30 passed`, both under `--release`, with
-every own check and self-test of both revisions and the base's hand-off checks and trial passing,
-and the same layouts as the working build of runs 015 and 016. The ECO revision's hand-off checks
-were still running when this was written (run 017). Later commits add records and documents only. The
+every own check, hand-off check, self-test and trial passing, and the same layouts as the working
+build of runs 015 and 016. Later commits add records and documents only. The
 RTL is still frozen at commit 508451b, and the testbench and its cases are as in release 1.1. The
 only change to the design is the size of the clock tree's buffers:
 
