@@ -174,10 +174,10 @@ runs.
      - 0.923
    * - 018
      - aabf45d
-     - the kit's extra DRC rules on the GDS of runs 015 and 016, the same files as run 017's (running)
+     - the kit's extra DRC rules on the GDS of runs 015 and 016, the same files as run 017's (PASS, 862 rules, both revisions)
      - -
      - -
      - -
      - -
-     - not finished
+     - 0 (862 rules)
      - -

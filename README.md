@@ -21,7 +21,8 @@ Release 1.2 cuts the power on the sustained workload from 63.76 to 53.36 mW in t
 1.2 is commit aabf45d, which run 017 built from a clean clone with `make release`:
 `SIGNOFF PASS fdu: 29 passed` and `SIGNOFF PASS fdu_eco: 30 passed`, both under `--release`, with
 every own check, hand-off check, self-test and trial passing, and the same layouts as the working
-build of runs 015 and 016. Later commits add records and documents only. The
+build of runs 015 and 016. Run 018 ran the kit's extra DRC rules on those two GDS files: 0 markers
+on 862 rules in each. Later commits add records and documents only. The
 RTL is still frozen at commit 508451b, and the testbench and its cases are as in release 1.1. The
 only change to the design is the size of the clock tree's buffers:
 
@@ -85,7 +86,7 @@ release 1.0's in run 009.
 | Frame cycles, sustained workload | <= 4,096 | 4,096 | 4,096 | bench `workload` |
 | Routing layers | Metal1 to Metal5, supply on TopMetal1 | met | met | sign-off `routing`, `grid` |
 | DRC, the kit's main rules, and LVS | clean | 0 markers, 12 of 12 | 0 markers, 12 of 12 | sign-off `drc`, `lvs` |
-| DRC, the kit's extra rules | clean | running at this commit (run 018) | running at this commit (run 018) | `make drc-extra` |
+| DRC, the kit's extra rules | clean | 0 markers on 862 rules (run 018) | 0 markers on 862 rules (run 018) | `make drc-extra` |
 | Coverage | 90% lines and branches | 99.1%, 98.7% | 99.1%, 98.7% | sign-off `coverage` |
 | Scan shift, 8 chains | every chain returns its pattern | 8 of 8, 6,157 flops (99 spares) | 8 of 8, 6,157 flops | `make scan-sim` |
 | Four-state check on the netlist, from unknown through reset | controls known, data known while valid | pass | pass | `make xcheck` |
@@ -143,13 +144,11 @@ and its script on the frozen base database), release 1.0 (runs 008 and 009), and
 (runs 010 to 013): the spare islands, the metal-only ECO, the layer XOR that limits the ECO to metal
 and via masks, the kit's extra DRC rules on both layouts, `make release` of both revisions from a
 clean clone with its hand-off views, and the comparison of those views with a second build, and
-release 1.2 (runs 014 to 017): the power breakdown, the clock buffer sizing, and both revisions
+release 1.2 (runs 014 to 018): the power breakdown, the clock buffer sizing, and both revisions
 under the power goal of 57.0 mW with every other target held.
 
 Open and known:
 
-- The kit's extra DRC rules on release 1.2's two layouts (run 018) were still running when these
-  figures were written; run 018 gives their result.
 - In a clean clone, sign-off's `lock` check is not applicable, since the specification's own copy
   of the limits is not beside a clone; it passes when run alone in the project's checkout.
 - The two builds whose views were compared (runs 013 and 017) ran on one machine with one set of tools. A build on
@@ -224,8 +223,8 @@ its testbench's own checks, and the flow through placement with the floorplan ch
 | `make compare-views VIEWS_B=DIR` | compares the hand-off views of two builds by checksum; `make compare-views-selftest` shows it failing on an altered copy |
 | `make eco-bench` | every bench run of the ECO revision |
 | `make signoff` | both revisions from a clean checkout to GDS, each sign-off run, the project's own checks and the hand-off views with their checks (1 h 35 min in run 007) |
-| `make release` | the same with sign-off's release bars (2 h 29 min in run 013, beside two runs of `make drc-extra`) |
-| `make drc-extra` | sign-off's `drc` check with the kit's extra rules, on `DRC_EXTRA_JOBS` cores (8 by default), for one revision (3 h 25 min on the base on 3 cores in run 012; its latch-up part runs on one core) |
+| `make release` | the same with sign-off's release bars (2 h 39 min in run 017, beside two runs of `make drc-extra`) |
+| `make drc-extra` | sign-off's `drc` check with the kit's extra rules, on `DRC_EXTRA_JOBS` cores (8 by default), for one revision (3 h 33 min on the base on 3 cores in run 018; its latch-up part runs on one core) |
 | `make drc-extra-direct` | the kit's full deck run directly in KLayout, in deep or tiled mode, as a stand-in where sign-off cannot finish |
 | `make ci` | the test command |
 
