@@ -51,19 +51,21 @@ set_output_delay {*}$out_arrival -min 0.0 [get_ports {scan_out[7]}]
 # The resets are asserted asynchronously and released through a
 # synchronizer in their own domain, or through the test mode bypass.
 # Bound the release so that it reaches every reset pin well inside one
-# core_clk cycle; its hold has no meaning without a launching clock.
+# core_clk cycle of the faster grade: 6.0 ns leaves 1.5 ns of the 7.5 ns
+# period of func133, more than the 0.25 ns setup uncertainty, and 2.333 ns
+# of the 8.333 ns of func. Its hold has no meaning without a launching clock.
 set_max_delay 6.0 -from [get_ports {core_rst_n out_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n out_rst_n}]
 
 # FIFO Gray pointers, reset bridges and status counters cross from
 # core_clk to out_clk only into synchronizers. Bound each crossing below
-# the shorter functional period, so the bits of a Gray pointer reach the
-# first stage within one write cycle; hold between unrelated clocks has
-# no meaning.
-set_max_delay 8.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks out_clk]
+# the shortest functional period, core_clk's 7.5 ns in func133, so the
+# bits of a Gray pointer reach the first stage within one write cycle in
+# every mode; hold between unrelated clocks has no meaning.
+set_max_delay 7.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks out_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks out_clk]
 
 # The read pointer, reset bridge and status from out_clk to core_clk,
 # bounded and cut for hold for the same reasons
-set_max_delay 8.0 -ignore_clock_latency -from [get_clocks out_clk] -to [get_clocks core_clk]
+set_max_delay 7.0 -ignore_clock_latency -from [get_clocks out_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks out_clk] -to [get_clocks core_clk]

@@ -1,4 +1,4 @@
-# Kildare-FDU functional mode
+# Kildare-FDU functional mode of the 120 MHz part
 
 # Core clock, 120 MHz
 create_clock -name core_clk -period 8.333 [get_ports core_clk]

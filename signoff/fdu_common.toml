@@ -5,6 +5,11 @@
 name = "func"
 sdc = ["constraints/fdu_func.sdc"]
 
+# The 133 MHz speed grade: core_clk at 7.5 ns, everything else as in func
+[[mode]]
+name = "func133"
+sdc = ["constraints/fdu_func133.sdc"]
+
 [[mode]]
 name = "shift"
 sdc = ["constraints/fdu_shift.sdc"]
@@ -33,7 +38,7 @@ lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "out_rst_n"]
-modes = ["func"]
+modes = ["func", "func133"]
 reason = "asynchronous reset pins, released through a reset synchronizer in each domain"
 
 # In shift the test mode bypasses the reset synchronizers
@@ -85,10 +90,11 @@ modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
-# Scan ports in both modes, from and to the chip's test controller
+# Scan ports in every mode, from and to the chip's test controller, with
+# the same budgets in ns in both speed grades
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
-modes = ["func", "shift"]
+modes = ["func", "func133", "shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
