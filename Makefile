@@ -130,7 +130,7 @@ detail: $(FLOW_DIR)/7_detail.odb
 
 # Delay cells at the macro inputs, clock trees, and repair at both corners
 $(FLOW_DIR)/stamps/cts.sha: $(FLOW_DIR)/7_detail.odb FORCE
-	@$(STAMP) $@ flow/cts.tcl flow/clock_sizing.tcl $(FLOW_DIR)/7_detail.odb $(OPEN)
+	@$(STAMP) $@ flow/cts.tcl flow/clock_sizing.tcl flow/clock_skew.tcl $(FLOW_DIR)/7_detail.odb $(OPEN)
 $(FLOW_DIR)/8_cts.odb: $(FLOW_DIR)/stamps/cts.sha
 	$(call run,cts,CORNERS="slow fast" INPUT_DB=$(FLOW_DIR)/7_detail.odb $(OPENROAD) flow/cts.tcl)
 cts: $(FLOW_DIR)/8_cts.odb
@@ -201,7 +201,7 @@ $(FLOW_DIR)/reports/eco_placement.png: $(FLOW_DIR)/fdu_final.odb flow/eco_pictur
 eco-picture: $(FLOW_DIR)/reports/eco_placement.png
 
 # Routed timing in each mode at each corner, on the extracted parasitics
-ROUTED_REPORTS := $(foreach mode,func shift,$(foreach corner,slow fast,$(FLOW_DIR)/reports/routed_$(mode)_$(corner)/summary.txt))
+ROUTED_REPORTS := $(foreach mode,func func133 shift,$(foreach corner,slow fast,$(FLOW_DIR)/reports/routed_$(mode)_$(corner)/summary.txt))
 $(FLOW_DIR)/reports/routed_%/summary.txt: $(FLOW_DIR)/fdu_final.odb
 	$(call run,timing_routed_$*,CORNERS=$(lastword $(subst _, ,$*)) MODE=$(firstword $(subst _, ,$*)) \
 	    REPORT_NAME=routed_$* SDC_FILE=constraints/fdu_$(firstword $(subst _, ,$*)).sdc CLOCK_TREE_BUILT=1 \
@@ -373,7 +373,7 @@ check-spares-selftest: $(FLOW_DIR)/fdu_final.odb
 # Clock insertion and skew over registers and macro clock pins, each mode and corner
 .PHONY: check-clocks check-clocks-selftest
 check-clocks: $(FLOW_DIR)/fdu_final.odb
-	@status=0; for mode in func shift; do for corner in slow fast; do \
+	@status=0; for mode in func func133 shift; do for corner in slow fast; do \
 	    MODE=$$mode CORNERS=$$corner SDC_FILE=constraints/fdu_$$mode.sdc CLOCK_TREE_BUILT=1 \
 	        SPEF_FILE=$(FLOW_DIR)/fdu_final.spef INPUT_DB=$(FLOW_DIR)/fdu_final.odb \
 	        $(OPENROAD) scripts/check_clocks.tcl 2>&1 | grep '^clocks:' || status=1; \
@@ -412,9 +412,10 @@ power-breakdown-selftest: power-breakdown
 
 # Timing at the slow corner in each mode, ideal clocks
 $(FLOW_DIR)/stamps/timing.sha: $(FLOW_DIR)/7_detail.odb FORCE
-	@$(STAMP) $@ flow/timing.tcl constraints/fdu_func.sdc constraints/fdu_shift.sdc $(FLOW_DIR)/7_detail.odb $(OPEN)
+	@$(STAMP) $@ flow/timing.tcl constraints/fdu_func.sdc constraints/fdu_func133.sdc constraints/fdu_shift.sdc $(FLOW_DIR)/7_detail.odb $(OPEN)
 $(FLOW_DIR)/reports/func/summary.txt: $(FLOW_DIR)/stamps/timing.sha
 	$(call run,timing_func,MODE=func SDC_FILE=constraints/fdu_func.sdc INPUT_DB=$(FLOW_DIR)/7_detail.odb $(OPENROAD) flow/timing.tcl)
+	$(call run,timing_func133,MODE=func133 SDC_FILE=constraints/fdu_func133.sdc INPUT_DB=$(FLOW_DIR)/7_detail.odb $(OPENROAD) flow/timing.tcl)
 	$(call run,timing_shift,MODE=shift SDC_FILE=constraints/fdu_shift.sdc INPUT_DB=$(FLOW_DIR)/7_detail.odb $(OPENROAD) flow/timing.tcl)
 	@cat $@
 timing: $(FLOW_DIR)/reports/func/summary.txt

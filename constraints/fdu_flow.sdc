@@ -1,7 +1,9 @@
 # Kildare-FDU implementation constraints
 
-# Core clock, 120 MHz
-create_clock -name core_clk -period 8.333 [get_ports core_clk]
+# Core clock at the faster grade's 7.5 ns (func133), so placement, the
+# clock tree and repair work against the shorter of the two functional
+# periods; func at 8.333 ns has the same paths with more time
+create_clock -name core_clk -period 7.5 [get_ports core_clk]
 set_clock_uncertainty -setup 0.25 [get_clocks core_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks core_clk]
 
@@ -17,3 +19,10 @@ source constraints/fdu_common.tcl
 # static in the sign-off modes, so they count from the mean clock arrival
 # and hold repair does not delay every scan enable pin.
 set_input_delay {*}$core_arrival 0.0 [get_ports {scan_en test_mode}]
+
+# The scan enable and the test mode are static in every sign-off mode
+# (case analysis), and the tester holds them for many cycles around a
+# change. Here they are bounded by one out_clk period, 10 ns, so their
+# broadcast trees stay buffered while repair does not chase the 7.5 ns
+# core_clk period or the 7.0 ns crossing bound on them.
+set_max_delay 10.0 -from [get_ports {scan_en test_mode}]

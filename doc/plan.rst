@@ -230,14 +230,17 @@ Clocks
    :header-rows: 1
 
    * - Clock
-     - Function
-     - Scan shift
+     - ``func`` (120 MHz part)
+     - ``func133`` (133 MHz grade)
+     - ``shift``
      - Source
    * - ``core_clk``
      - 8.333 ns
+     - 7.5 ns
      - 20 ns
      - North edge, at the east end, next to the chip's clock pad
    * - ``out_clk``
+     - 10 ns
      - 10 ns
      - 20 ns
      - East edge, from the downstream link
@@ -308,6 +311,129 @@ Letting the macro clock lead the register clocks by the 0.7 to 0.8 ns that hold 
 beyond the 0.6 ns skew limit. The macro clocks may lead by about 0.3 ns, which also helps the read
 path, and one delay cell (``sg13g2_dlygate4sd3_1`` or similar) at the pins of each of the about 530
 functional macro inputs covers the rest. These cells are counted in the area.
+
+Timing
+------
+
+Release 1.3 adds a speed grade. The same block, in both revisions, is signed off in a second
+functional mode, ``func133``, with ``core_clk`` at 7.5 ns (133 MHz). The 120 MHz part keeps its own
+sign-off in ``func``, the first and main mode. ``out_clk`` stays at 10 ns, the uncertainties are those
+of ``func`` (250 ps setup and 50 ps hold on ``core_clk``), and the port budgets stay the same in ns,
+since the neighbouring blocks' delays and the wire across the die do not shrink with the grade.
+Power is still judged at 120 MHz, in ``func``.
+
+Exceptions at 7.5 ns
+~~~~~~~~~~~~~~~~~~~~
+
+Every exception of ``constraints/fdu_common.tcl`` was read again against the shorter period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Exception
+     - At 8.333 ns
+     - At 7.5 ns
+   * - Crossing bound, ``core_clk`` to ``out_clk`` and back, with ``-ignore_clock_latency``
+     - 8.0 ns, below the shorter functional period
+     - 8.0 ns is above 7.5 ns, so a Gray pointer's bits could arrive more than one write cycle
+       apart. The bound is now 7.0 ns in every mode. The worst crossing takes about 0.5 ns.
+   * - Hold cut on the crossings
+     - no hold between unrelated clocks
+     - unchanged
+   * - Reset release bound from ``core_rst_n`` and ``out_rst_n``, 6.0 ns
+     - inside one cycle, 2.333 ns to spare
+     - still inside one cycle, with 1.5 ns to spare, over the 0.25 ns setup uncertainty; the worst
+       release path takes about 1.1 ns (slack +4.9 ns)
+   * - Case analysis on ``scan_en`` and ``test_mode``
+     - 0 in ``func``, 1 in ``shift``
+     - 0 in ``func133``, as in ``func``
+
+The flow's own constraints (``constraints/fdu_flow.sdc``) leave ``scan_en`` and ``test_mode`` free,
+so that placement and repair see the shift paths. At 7.5 ns their broadcast trees would fall under
+the crossing bound and the period, which no sign-off mode times, since every mode holds both by case
+analysis. The flow therefore bounds them by 10 ns, one ``out_clk`` period.
+
+Release 1.2 at 7.5 ns
+~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2's routed base, timed in ``func133`` before any change (run 019), misses setup by
+0.465 ns in sign-off's timing, on 375 endpoints and 67.45 ns in all. Everything else in sign-off's
+timing passes. The project's own timer on the flow's parasitics reads -0.439 ns on 371 endpoints.
+``scripts/path_groups.tcl`` sorts the endpoints by kind.
+
+.. list-table:: Endpoints of release 1.2 in ``func133`` at slow, by kind
+   :header-rows: 1
+
+   * - Kind
+     - Failing endpoints
+     - Worst slack (ns)
+     - Measure
+   * - SRAM output to register
+     - 371, on all eight read SRAMs: ``u_wt_ram1`` -0.439, ``u_wt_ram2`` -0.339, ``u_ct_bank3``
+       -0.321, ``u_wt_ram3`` -0.308, ``u_ct_bank2`` -0.305, ``u_ct_bank1`` -0.143, ``u_ct_bank0``
+       -0.124, ``u_wt_ram0`` -0.054
+     - -0.439
+     - useful skew on the read paths, below
+   * - Register to SRAM input
+     - none
+     - +1.387 (``u_wt_ram1`` enable)
+     - none; this kind gives up the time that the read paths take
+   * - Register to register, inside each unit
+     - none
+     - +0.080 (delay rotator), +0.087 (fringe rotator), +0.208 (parser), +0.622 (lanes)
+     - setup repair at 7.5 ns in the flow
+   * - Clock-gate enables
+     - none
+     - over +2.5
+     - none
+   * - Advance copies to their loads
+     - none
+     - +0.969
+     - none
+   * - Port paths
+     - none
+     - +0.851 (``frame_sync``); ``elem_ready`` over +2.5
+     - none
+   * - Paths across an SRAM channel
+     - none
+     - +1.969
+     - none
+
+The read paths fail for the clock, not the logic. At the slow corner with derate the read access
+takes 6.73 to 6.78 ns, the capture register's setup 0.32 to 0.345 ns (a scan flop, not the 0.1 ns of
+the first estimate above), the uncertainty 0.25 ns and the gate in front of the capture register
+0.16 to 0.20 ns. That is the whole 7.5 ns before any skew. The tree builder balanced each SRAM against
+the registers with 8 to 11 balancing buffers on the SRAM's branch, 0.9 to 1.25 ns, and left each
+SRAM clocked 0.35 to 0.47 ns after its capture registers, where the plan asked for a lead of about
+0.3 ns (Macro input hold, above). The 20 worst paths are in run 019's excerpt.
+
+Measures
+~~~~~~~~
+
+1. **The flow works at 7.5 ns.** The flow's ``core_clk`` period is 7.5 ns, so timing-driven
+   placement, the tree's repair and the repair after global route work against ``func133``, and
+   ``func`` follows with 0.833 ns more. Hold is repaired at both corners, as before.
+2. **Useful skew on the read paths** (``flow/clock_skew.tcl``), after the power sizing of the tree
+   and before repair:
+
+   - Each SRAM whose read paths lack 0.25 ns loses balancing buffers that clock SRAMs alone above its
+     clock pin, from the top, while every SRAM below stays no earlier than the clock's latest register
+     arrival less 0.47 ns. The buffer at the pin stays, so the pin keeps its slew. The budget is
+     0.47 ns on placement parasitics because routed arrivals spread about 0.1 ns wider (release 1.2:
+     0.389 ns at the tree stage, 0.482 ns routed), against the limit of 0.6 ns.
+   - Each leaf whose registers capture a read path that still lacks 0.25 ns gets a
+     ``sg13g2_buf_4`` ahead of its leaf buffer, up to four, while the paths that start at those
+     registers keep 0.4 ns and the leaf stays under the clock's latest arrival.
+   - An earlier SRAM clock also gives its inputs more hold margin; the read paths' hold at the fast
+     corner loses the same time and is checked by sign-off.
+
+   The power-aware leaf sizing stays: no leaf of a worst path is on the register side of the
+   failing paths except the capture leaves, which this step moves.
+3. **No change of RTL, placement, pins or SRAM positions.** None of the other kinds fails, and the
+   worst register paths (+0.080 ns) are left to repair. The outline stays.
+
+On release 1.2's tree database, the first step alone took the worst slack at placement parasitics
+from -0.473 to -0.163 ns and the total from -75.44 to -0.97 ns (run 019's trial).
 
 Floorplan
 ---------

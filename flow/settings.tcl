@@ -147,6 +147,17 @@ set clock_leaf_sizes {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_branch_buffer sg13g2_buf_8
 set clock_sizing_guard 0.02
 
+# Useful skew for the SRAM read paths: the slack in ns that an SRAM's
+# read paths must reach before its clock chain or its capture leaves are
+# left alone, and the most buffers put ahead of one capture leaf
+set clock_skew_margin 0.25
+set clock_skew_stages 4
+
+# Skew budget in ns on placement parasitics, against the limit of 0.6 ns:
+# routed arrivals spread about 0.1 ns wider than the placement estimate
+# (release 1.2: 0.389 ns at the clock tree stage, 0.482 ns routed)
+set clock_skew_budget 0.47
+
 # Clock nets are routed on Metal4 and Metal5, so their estimate takes
 # Metal4's resistance, under a third of the platform's default for clocks
 set clock_wire_layer Metal4
