@@ -216,7 +216,7 @@ HANDOFF_REVISION := $(REVISION)
 HANDOFF_FLOW_DIR := $(FLOW_DIR)
 HANDOFF_DIR := build/handoff/$(HANDOFF_REVISION)
 HANDOFF_CORNERS := slow typical fast
-HANDOFF_MODES := func shift
+HANDOFF_MODES := func func133 shift
 HANDOFF_DB := $(HANDOFF_FLOW_DIR)/fdu_final.odb
 HANDOFF_INPUTS := flow/handoff.tcl flow/settings.tcl $(HANDOFF_DB) -t "$(OPENROAD_VERSION)"
 HANDOFF_SESSION := HANDOFF_DIR=$(HANDOFF_DIR) INPUT_DB=$(HANDOFF_DB) $(OPENROAD) flow/handoff.tcl
@@ -329,23 +329,27 @@ $(HANDOFF_DIR)/accuracy/netlist_%_drive.txt: $(HANDOFF_DIR)/stamps/accuracy_%.sh
 handoff-check: $(HANDOFF_ACCURACY)
 	$(PYTHON_EXE) scripts/check_handoff.py $(HANDOFF_DIR) $(HANDOFF_FLOW_DIR)/fdu_final.def
 	$(PYTHON_EXE) scripts/check_model_accuracy.py compare $(HANDOFF_DIR)
-handoff-check-selftest: $(HANDOFF_DIR)/accuracy/netlist_func_slow_drive.txt
+handoff-check-selftest: $(HANDOFF_DIR)/accuracy/netlist_func_slow_drive.txt $(HANDOFF_DIR)/accuracy/netlist_func133_slow_drive.txt
 	$(PYTHON_EXE) scripts/check_handoff.py --self-test $(HANDOFF_DIR) $(HANDOFF_FLOW_DIR)/fdu_final.def
 	$(PYTHON_EXE) scripts/check_model_accuracy.py self-test $(HANDOFF_DIR)
 
-# Block placed as a macro in a trial top, timed with one model; fails on a supply pin read as a signal
-.PHONY: handoff-trial
-TRIAL_MODEL ?= $(HANDOFF_DIR)/fdu_func_slow.lib
-handoff-trial: $(HANDOFF_DIR)/fdu.lef $(TRIAL_MODEL)
-	$(call handoff_run,trial,HANDOFF_DIR=$(HANDOFF_DIR) TRIAL_MODEL=$(TRIAL_MODEL) TRIAL_DIR=$(HANDOFF_DIR)/trial \
-	    $(OPENROAD) flow/trial_top.tcl)
-	@grep '^trial:' $(HANDOFF_DIR)/logs/trial.log
+# Block placed as a macro in a trial top, timed with each functional mode's
+# model and constraints; fails on a supply pin read as a signal
+TRIAL_MODES ?= func func133
+TRIAL_CORNER ?= slow
+TRIAL_TARGETS := $(addprefix handoff-trial-,$(TRIAL_MODES))
+.PHONY: handoff-trial $(TRIAL_TARGETS)
+handoff-trial: $(TRIAL_TARGETS)
+$(TRIAL_TARGETS): handoff-trial-%: $(HANDOFF_DIR)/fdu.lef $(HANDOFF_DIR)/fdu_%_$(TRIAL_CORNER).lib $(HANDOFF_DIR)/fdu_%.sdc
+	$(call handoff_run,trial_$*,HANDOFF_DIR=$(HANDOFF_DIR) TRIAL_MODEL=$(HANDOFF_DIR)/fdu_$*_$(TRIAL_CORNER).lib \
+	    TRIAL_SDC=$(HANDOFF_DIR)/fdu_$*.sdc TRIAL_DIR=$(HANDOFF_DIR)/trial/$* $(OPENROAD) flow/trial_top.tcl)
+	@grep '^trial:' $(HANDOFF_DIR)/logs/trial_$*.log
 
 # The same trial with the raw model of write_timing_model, whose supplies are plain pins, must fail
 .PHONY: handoff-trial-fault
-handoff-trial-fault: $(HANDOFF_DIR)/fdu.lef $(HANDOFF_DIR)/work/fdu_func_slow_raw.lib
-	@if HANDOFF_DIR=$(HANDOFF_DIR) TRIAL_MODEL=$(HANDOFF_DIR)/work/fdu_func_slow_raw.lib TRIAL_DIR=$(HANDOFF_DIR)/trial_fault \
-	    $(OPENROAD) flow/trial_top.tcl > $(HANDOFF_DIR)/logs/trial_fault.log 2>&1; then \
+handoff-trial-fault: $(HANDOFF_DIR)/fdu.lef $(HANDOFF_DIR)/work/fdu_func_slow_raw.lib $(HANDOFF_DIR)/fdu_func.sdc
+	@if HANDOFF_DIR=$(HANDOFF_DIR) TRIAL_MODEL=$(HANDOFF_DIR)/work/fdu_func_slow_raw.lib TRIAL_SDC=$(HANDOFF_DIR)/fdu_func.sdc \
+	    TRIAL_DIR=$(HANDOFF_DIR)/trial_fault $(OPENROAD) flow/trial_top.tcl > $(HANDOFF_DIR)/logs/trial_fault.log 2>&1; then \
 	    echo "handoff-trial-fault: FAIL, the trial passed a model with plain supply pins"; exit 1; fi
 	@grep '^trial: FAIL supply pin' $(HANDOFF_DIR)/logs/trial_fault.log \
 	    || { echo "handoff-trial-fault: FAIL, the trial failed without naming a supply pin"; exit 1; }

@@ -9,24 +9,33 @@ behaviour at the ports.
 Clocks and resets
 -----------------
 
+The block is timed in three modes. ``func`` is the function of the 120 MHz part, with ``core_clk`` at
+8.333 ns. ``func133`` is the function of the 133 MHz speed grade, with ``core_clk`` at 7.5 ns, and is
+otherwise the same as ``func``. ``shift`` is scan shift at 50 MHz on both clocks. Time the chip in
+the functional mode of its grade and in ``shift``.
+
 .. list-table::
    :header-rows: 1
 
    * - Port
      - Source
-     - Function
-     - Scan shift
+     - ``func``, 120 MHz part
+     - ``func133``, 133 MHz grade
+     - ``shift``, scan shift
    * - ``core_clk``
      - the digitizer's clock divided by 16, from the chip's clock pad next to the north-east corner
      - 8.333 ns
+     - 7.5 ns
      - 20 ns
    * - ``out_clk``
      - the downstream link
+     - 10 ns, asynchronous to ``core_clk``
      - 10 ns, asynchronous to ``core_clk``
      - 20 ns
    * - ``core_rst_n``, ``out_rst_n``
      - the chip's reset controller
      - active low, asynchronous assertion, at least 40 ns low
+     - as in ``func``
      -
 
 Both clock ports expect the drive of an ``sg13g2_buf_8``. The block's own trees start at the ports and
@@ -78,9 +87,12 @@ neighbouring blocks' port registers.
      - 4.0 ns
      - 4.0 ns
 
+The delays are the same in ns in ``func`` and ``func133``. At 7.5 ns the neighbouring blocks keep the
+same time outside the block, and the block's own share of each port path is 0.833 ns shorter.
+
 ``test_mode`` is static. ``scan_en`` is low in function and high while shifting. The constraints for
-each mode are ``constraints/fdu_func.sdc`` and ``constraints/fdu_shift.sdc``, and each revision's
-hand-off views carry them resolved on its layout.
+each mode are ``constraints/fdu_func.sdc``, ``constraints/fdu_func133.sdc`` and
+``constraints/fdu_shift.sdc``, and each revision's hand-off views carry them resolved on its layout.
 
 Pins
 ----
@@ -99,7 +111,7 @@ Metal5 straps carry the supply over the rows and the SRAMs, whose Metal4 supply 
 Metal1 rails follow the rows. Signals stay on Metal1 to Metal5. The block's own static drop is at most
 3% on each rail at the sustained workload's power, and the chip's grid drop comes on top of it.
 On that workload, at the typical corner in ``func`` mode, the block draws 53.4 mW in either
-revision (runs 015 and 016).
+revision (runs 015 and 016). The power in ``func133`` will be given with the figures of release 1.3.
 
 Configuration after power-up
 ----------------------------
@@ -144,6 +156,9 @@ to ``build/handoff/base`` from the final database, DEF and GDS that ``make gds``
 ``make handoff REVISION=eco`` writes the ECO revision's views to ``build/handoff/eco`` from the
 ECO's final files, which have the same names. A view is rebuilt
 only when the content of its inputs changes, and building the views never starts a flow stage.
+Release 1.3 adds the ``func133`` constraints and models to each revision. Its figures, for these
+views and for the checks below, will be given with its release run. The figures on this page are
+from earlier releases.
 
 .. list-table::
    :header-rows: 1
@@ -164,11 +179,12 @@ only when the content of its inputs changes, and building the views never starts
    * - ``fdu_pg.v``
      - the same netlist with ``VDD`` and ``VSS`` on every cell
      - LVS and simulation with supplies
-   * - ``fdu_func.sdc``, ``fdu_shift.sdc``
+   * - ``fdu_func.sdc``, ``fdu_func133.sdc``, ``fdu_shift.sdc``
      - the constraints of each mode, resolved on the layout
      - timing the block's netlist, alone or flat in the chip
    * - ``fdu_MODE_CORNER.lib``
-     - a timing model of the block as one cell, for each mode and corner
+     - a timing model of the block as one cell, for each mode (``func``, ``func133``, ``shift``) and
+       corner (``slow``, ``typical``, ``fast``)
      - timing the chip with the block as a cell
    * - ``fdu_CORNER.spef``
      - the parasitics of the routed wires at each corner
@@ -249,6 +265,12 @@ built from the mode's resolved constraints without their driving cells, because 
 clock port would be counted into every arc. Each mode has its own models because ``test_mode``
 changes the reset paths. In ``shift`` the resets reach every register directly.
 
+A model holds no clock period, because its setup, hold and clock-to-output arcs refer to the clock
+edge at its pin. The ``func`` and ``func133`` models of one corner therefore carry the same arcs
+under their own library names (``fdu_func_slow`` and ``fdu_func133_slow``, for example), and the
+grade comes from the constraints that you apply with them. Time a 133 MHz chip with the ``func133``
+models and ``fdu_func133.sdc`` or your own constraints at 7.5 ns.
+
 .. list-table::
    :header-rows: 1
 
@@ -325,21 +347,27 @@ pins with setup, hold and clock-to-output arcs on each, and its clock-to-output 
 must fall from slow through typical to fast. Each model must have ``VDD`` and ``VSS`` as ``pg_pin``
 groups of the right type and never as plain pins, a ``voltage_map`` of the corner's voltage for
 ``VDD`` and 0 V for ``VSS``, both related supplies on every signal pin, a ``max_transition`` above
-zero on every input and a ``max_capacitance`` above zero on every output. The SDC files must create
-``core_clk`` at 8.333 ns and ``out_clk`` at 10 ns in ``func``, and both at 20 ns in ``shift``. Each
+zero on every input and a ``max_capacitance`` above zero on every output. Each model's library
+must be named after its file, ``fdu_MODE_CORNER``, which is what tells a ``func`` model in the place
+of a ``func133`` one. The SDC files must create ``core_clk`` at 8.333 ns and ``out_clk`` at 10 ns in
+``func``, ``core_clk`` at 7.5 ns and ``out_clk`` at 10 ns in ``func133``, and both at 20 ns in
+``shift``. Every other line of ``fdu_func133.sdc`` must be the same as in ``fdu_func.sdc``. Each
 input pin of the LEF must have a gate area, each output pin a diffusion area, and each pin a metal
 area on at least one layer, with every antenna line readable and every area positive. The check
 then measures the same areas again from the final DEF and the kit's LEF files, with its own reader
 and KLayout's merge, and every figure must agree within 0.0005 um2 plus 0.01%.
 ``make handoff-check-selftest`` shows the check failing on copies of the views with one fault each,
 such as a LEF pin removed, the gate area of one input removed, a supply written back as a plain pin
-or a wrong voltage map.
+or a wrong voltage map. For ``func133`` the faults are ``core_clk`` at 8.333 ns and a changed output
+delay in ``fdu_func133.sdc``, the hold arcs of ``core_clk`` removed from the fast model, and the
+``func`` slow model copied over the ``func133`` one.
 
 ``make handoff-trial`` reads the technology and cell LEF, the revision's ``fdu.lef``, the cell
-Liberty and one model (``func`` at slow unless ``TRIAL_MODEL`` names another) into a trial top in
-OpenROAD. The top takes every block port to a top port of the same name and ties ``VDD`` and ``VSS``
-to supply nets, the block is fixed as a macro in a die 400 um larger on each side, and the
-revision's ``fdu_func.sdc`` is applied without its reference pins. The target fails where a supply
+Liberty and the slow model of one functional mode into a trial top in OpenROAD, once for ``func``
+and once for ``func133``, each in a session of its own. The top takes every block port to a top
+port of the same name and ties ``VDD`` and ``VSS`` to supply nets, the block is fixed as a macro in
+a die 400 um larger on each side, and the revision's constraints of the same mode are applied
+without their reference pins. Each session fails where a supply
 pin of the LEF is a timing pin of the model, where a LEF pin is missing from the model, or where
 ``check_setup`` finds anything other than the two resets. Those are reported as inputs without an
 input delay and unconstrained endpoints at ``u_fdu/core_rst_n`` and ``u_fdu/out_rst_n``, because
@@ -357,7 +385,8 @@ Accuracy of the timing models
 -----------------------------
 
 ``make handoff-check`` also times each model against the block it stands for, in every mode and at
-every corner. The block side is the hand-off netlist ``fdu.v`` with the corner's cell and SRAM
+every corner. Both sides must create the clocks at the mode's periods, so a ``func133`` model is
+timed at 7.5 ns. The block side is the hand-off netlist ``fdu.v`` with the corner's cell and SRAM
 Liberty and the corner's SPEF, read again after the constraints as in the hand-off itself. The
 model side is a generated top, ``fdu_model_top``, with the model as its one instance and every port
 wired to a top port of the same name. Both sides read the same constraints, and each reports, for
@@ -402,7 +431,8 @@ the output wire that the block times as a resistive network, which moves a few p
 
 The worst differences, model minus block in ps with the port, are below. A positive figure means
 that the model shows more slack than the block. The figures come from ``make handoff-check`` and
-``make handoff-check REVISION=eco`` on the views that run 009 built from commit f3f1dc7, release 1.0.
+``make handoff-check REVISION=eco`` on the views that run 009 built from commit f3f1dc7, release 1.0,
+which had no ``func133`` mode.
 
 .. list-table::
    :header-rows: 1
@@ -504,11 +534,15 @@ aside. It reaches 202 ps at the slow corner, on the reset and element stream inp
 paths to the registers. The block's own sign-off covers it at the port budgets, as the section
 above says.
 
-In ``func`` the maximum delay set on ``core_rst_n`` and ``out_rst_n`` also ends at one gate input
+In ``func`` and ``func133`` the maximum delay set on ``core_rst_n`` and ``out_rst_n`` also ends at one gate input
 whose output the mode's constant inputs hold, with no clock there. A cell model cannot hold such an end, so the
 comparison lists it with its slack, at least 5.08 ns, and leaves it out. ``scan_en`` and
-``test_mode`` are constant in both modes and must be constant on both sides.
+``test_mode`` are constant in every mode and must be constant on both sides.
 
 ``make handoff-check-selftest`` also alters three arcs in a copy of the ``func`` slow model, each by
 0.2 ns: the setup time of ``elem_valid``, the clock-to-output time of ``beam_valid``, and the
-latest insertion delay of ``core_clk``. The comparison must fail on each and name the port.
+latest insertion delay of ``core_clk``. It raises the setup time of ``elem_valid`` in a copy of the
+``func133`` slow model in the same way, and sets ``core_clk`` to 8.333 ns in a copy of the
+``func133`` constraints. The comparison must fail on each and name the port or the period. It
+cannot tell a ``func`` model from a ``func133`` one, since their arcs are the same, and leaves that
+to the library name check above.

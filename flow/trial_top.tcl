@@ -3,6 +3,7 @@ source flow/settings.tcl
 set_thread_count $::env(THREADS)
 set handoff_dir $::env(HANDOFF_DIR)
 set model $::env(TRIAL_MODEL)
+set constraints $::env(TRIAL_SDC)
 set trial_dir $::env(TRIAL_DIR)
 file mkdir $trial_dir
 
@@ -13,6 +14,7 @@ read_lef $handoff_dir/fdu.lef
 read_liberty $cell_lib_slow
 read_liberty $model
 puts "trial: model $model"
+puts "trial: constraints $constraints"
 
 # Write a top that takes every block port to a top port of the same name
 set master [[ord::get_db] findMaster fdu]
@@ -61,7 +63,7 @@ $instance setPlacementStatus FIRM
 puts "trial: u_fdu fixed at $margin um, $width x $height um"
 
 # Apply the block's constraints at the top, without the reference pins inside the block
-set source [open $handoff_dir/fdu_func.sdc]
+set source [open $constraints]
 set text [regsub -all { -reference_pin \[get_pins \{[^\}]*\}\]} [read $source] ""]
 close $source
 set sdc [open $trial_dir/fdu_trial.sdc w]

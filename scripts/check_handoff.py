@@ -1,5 +1,6 @@
 # Hand-off view check
 import argparse
+import difflib
 import os
 import re
 import shutil
@@ -10,11 +11,16 @@ import klayout.db
 import check_antenna
 
 CORNERS = ["slow", "typical", "fast"]
-MODES = ["func", "shift"]
+MODES = ["func", "func133", "shift"]
 CLOCK_PERIODS = {
     "func": {"core_clk": 8.333, "out_clk": 10.0},
+    "func133": {"core_clk": 7.5, "out_clk": 10.0},
     "shift": {"core_clk": 20.0, "out_clk": 20.0},
 }
+
+# The 133 MHz grade is the 120 MHz part's mode with its own clock periods
+PERIOD_VARIANTS = {"func133": "func"}
+
 CORNER_CONDITIONS = {"slow": (1.08, 125.0), "typical": (1.20, 25.0), "fast": (1.32, -40.0)}
 SUPPLIES = {"VDD": "power", "VSS": "ground"}
 SUPPLY_TYPES = {"VDD": "primary_power", "VSS": "primary_ground"}
@@ -254,6 +260,11 @@ def read_spef(path):
     return design, ports, nets
 
 
+# SDC line with any clock period masked
+def without_period(line):
+    return re.sub(r"^(create_clock .*)-period [\d.]+ ", r"\1-period PERIOD ", line)
+
+
 class Checker:
     def __init__(self, folder, definition):
         self.folder = folder
@@ -322,6 +333,10 @@ class Checker:
                 name = f"fdu_{mode}_{corner}.lib"
                 library, cell = read_liberty(self.path(name))
                 pins = liberty_pins(cell)
+
+                # Library named after its mode and corner, which tells a swapped model
+                if library.name != name[:-4]:
+                    self.fail(f"{name} is library {library.name}, not {name[:-4]}")
                 signals = {pin: group.attributes.get("direction") for pin, group in pins.items() if pin not in SUPPLIES}
                 self.compare("fdu.lef", self.pins, name, signals)
                 self.supplies(name, library, cell, pins)
@@ -435,6 +450,19 @@ class Checker:
                     if port != clock:
                         self.fail(f"{name} creates {clock} on port {port}")
 
+        # Every other line as in the mode that the variant derives from
+        for mode, reference in PERIOD_VARIANTS.items():
+            name, other = f"fdu_{mode}.sdc", f"fdu_{reference}.sdc"
+            with open(self.path(name)) as sdc:
+                lines = [without_period(line) for line in sdc.read().split("\n")]
+            with open(self.path(other)) as sdc:
+                others = [without_period(line) for line in sdc.read().split("\n")]
+            differences = [line for line in difflib.unified_diff(others, lines, lineterm="", n=0)
+                           if line[:1] in "+-" and not line.startswith(("+++", "---"))]
+            print(f"handoff: {name} against {other} apart from the periods, {len(differences)} lines differ")
+            if differences:
+                self.fail(f"{name} differs from {other} beyond the clock periods in {len(differences)} lines, first {differences[0]}")
+
     def parasitics(self):
         for corner in CORNERS:
             name = f"fdu_{corner}.spef"
@@ -501,16 +529,27 @@ def drop_clock_flag(folder):
     return "fdu_shift_slow.lib without the clock flag on out_clk", "fdu_shift_slow.lib has no input clock pin out_clk"
 
 
-def drop_hold_arcs(folder):
-    path = os.path.join(folder, "fdu_func_slow.lib")
+def drop_hold_arcs(folder, name="fdu_func_slow.lib", clock="out_clk"):
+    path = os.path.join(folder, name)
     with open(path) as source:
         text = source.read()
-    damaged = re.sub(r'      timing\(\) \{\n        related_pin : "out_clk";\n        timing_type : hold_rising;\n.*?\n      \}\n', "", text, flags=re.S)
+    damaged = re.sub(rf'      timing\(\) \{{\n        related_pin : "{clock}";\n        timing_type : hold_rising;\n.*?\n      \}}\n', "", text, flags=re.S)
     if damaged == text:
-        raise RuntimeError("self-test: fdu_func_slow.lib has no hold arc on out_clk")
+        raise RuntimeError(f"self-test: {name} has no hold arc on {clock}")
     with open(path, "w") as target:
         target.write(damaged)
-    return "fdu_func_slow.lib without hold arcs on out_clk", "has no hold_rising arc on out_clk"
+    return f"{name} without hold arcs on {clock}", f"{name} has no hold_rising arc on {clock}"
+
+
+def drop_hold_arcs_func133(folder):
+    return drop_hold_arcs(folder, "fdu_func133_fast.lib", "core_clk")
+
+
+def swap_grades(folder):
+    path = os.path.join(folder, "fdu_func133_slow.lib")
+    os.unlink(path)
+    shutil.copyfile(os.path.join(folder, "fdu_func_slow.lib"), path)
+    return "fdu_func133_slow.lib replaced by fdu_func_slow.lib", "fdu_func133_slow.lib is library fdu_func_slow"
 
 
 def mix_corners(folder):
@@ -571,6 +610,17 @@ def change_period(folder):
     return "fdu_func.sdc with core_clk at 10 ns", "gives core_clk 10.0 ns, not 8.333 ns"
 
 
+def change_period_func133(folder):
+    edit(os.path.join(folder, "fdu_func133.sdc"), "create_clock -name core_clk -period 7.5000", "create_clock -name core_clk -period 8.3330")
+    return "fdu_func133.sdc with core_clk at 8.333 ns", "fdu_func133.sdc gives core_clk 8.333 ns, not 7.5 ns"
+
+
+def change_output_delay_func133(folder):
+    edit(os.path.join(folder, "fdu_func133.sdc"), "set_output_delay 4.2000 -clock [get_clocks {core_clk}] -max",
+         "set_output_delay 3.7800 -clock [get_clocks {core_clk}] -max")
+    return "fdu_func133.sdc with elem_ready's output delay at 3.78 ns", "fdu_func133.sdc differs from fdu_func.sdc beyond the clock periods"
+
+
 def turn_netlist_port(folder):
     edit(os.path.join(folder, "fdu.v"), " input frame_sync;", " output frame_sync;")
     return "fdu.v with frame_sync as an output", "frame_sync is input in fdu.lef but output in fdu.v"
@@ -590,6 +640,9 @@ FAULTS = {
     "fdu_shift_fast.lib": [wrong_voltage],
     "fdu_shift_typical.lib": [drop_max_transition],
     "fdu_func.sdc": [change_period],
+    "fdu_func133.sdc": [change_period_func133, change_output_delay_func133],
+    "fdu_func133_fast.lib": [drop_hold_arcs_func133],
+    "fdu_func133_slow.lib": [swap_grades],
     "fdu.v": [turn_netlist_port],
     "fdu_typical.spef": [empty_parasitics],
 }

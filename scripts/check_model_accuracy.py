@@ -7,7 +7,13 @@ import subprocess
 import sys
 
 CORNERS = ["slow", "typical", "fast"]
-MODES = ["func", "shift"]
+MODES = ["func", "func133", "shift"]
+CLOCK_PERIODS = {
+    "func": {"core_clk": 8.333, "out_clk": 10.0},
+    "func133": {"core_clk": 7.5, "out_clk": 10.0},
+    "shift": {"core_clk": 20.0, "out_clk": 20.0},
+}
+PERIOD_TOLERANCE_NS = 0.0005
 WRAPPER_TOP = "fdu_model_top"
 INSTANCE = "u_model"
 
@@ -58,6 +64,26 @@ def comparison_constraints(source, target, top):
     return sorted(pins)
 
 
+# Clocks of the constraints against the mode's periods. The func and func133
+# models have the same arcs, so only the constraints tell the grades apart.
+def check_periods(source, mode):
+    clocks = {}
+    with open(source) as text:
+        for number, line in enumerate(text, 1):
+            if not line.startswith("create_clock"):
+                continue
+            match = re.match(r"^create_clock -name (\S+) -period ([\d.]+)(?: -waveform \{[\d. ]+\})? \[get_ports \{\S+\}\]$", line.strip())
+            if not match:
+                raise ReportError(f"{source}:{number}: unparsed clock: {line.strip()}")
+            clocks[match.group(1)] = float(match.group(2))
+    expected = CLOCK_PERIODS[mode]
+    if set(clocks) != set(expected):
+        raise ReportError(f"{source} creates clocks {sorted(clocks)}, not {sorted(expected)} of {mode}")
+    for clock, period in sorted(expected.items()):
+        if abs(clocks[clock] - period) > PERIOD_TOLERANCE_NS:
+            raise ReportError(f"{source} gives {clock} {clocks[clock]} ns, not {period} ns of {mode}")
+
+
 # Wrapper: the model as one instance, every port on a top port of its name
 def write_wrapper(netlist, target):
     declarations = []
@@ -80,13 +106,15 @@ def write_wrapper(netlist, target):
         text.write("\n".join(lines) + "\n")
 
 
-def run_session(side, folder, mode, corner, conditions, report, log, liberty=None):
+def run_session(side, folder, mode, corner, conditions, report, log, liberty=None, sources=None):
     work = os.path.join(folder, "accuracy")
     environment = dict(os.environ, SIDE=side, CORNER=corner, HANDOFF_DIR=folder, REPORT=report)
     environment.setdefault("THREADS", "4")
     top = "fdu" if side == "netlist" else WRAPPER_TOP
     source = os.path.join(folder, f"fdu_{mode}.sdc") if conditions == "resolved constraints" \
         else os.path.join(folder, "work", f"fdu_{mode}_model.sdc")
+    source = (sources or {}).get(conditions, source)
+    check_periods(source, mode)
     constraints = os.path.join(work, f"{side}_{mode}_{'drive' if conditions == 'resolved constraints' else 'model'}.sdc")
     pins = comparison_constraints(source, constraints, top)
     environment["SDC_FILE"] = constraints
@@ -305,7 +333,7 @@ class Comparison:
         if key not in self.worst or abs(difference) > abs(self.worst[key][0]):
             self.worst[key] = (difference, what)
 
-    def compare(self, mode, corner, liberty=None):
+    def compare(self, mode, corner, liberty=None, sources=None):
         work = os.path.join(self.folder, "accuracy")
         os.makedirs(work, exist_ok=True)
         liberty = liberty or os.path.join(self.folder, f"fdu_{mode}_{corner}.lib")
@@ -315,7 +343,7 @@ class Comparison:
             block = os.path.join(work, f"netlist_{mode}_{corner}_{name}.txt")
             report = os.path.join(work, f"model_{mode}_{corner}_{name}.txt")
             log = os.path.join(work, f"model_{mode}_{corner}_{name}.log")
-            pins = run_session("model", self.folder, mode, corner, conditions, report, log, liberty)
+            pins = run_session("model", self.folder, mode, corner, conditions, report, log, liberty, sources)
             print(f"accuracy: {mode} {corner} {conditions}: -reference_pin taken out on both sides "
                   f"({len(pins)} register pins), current_design set to {WRAPPER_TOP} on the model side")
             block_ports, unclocked, block_latency, _ = read_report(block)
@@ -421,42 +449,65 @@ def raise_insertion(text):
     return text[:match.start(2)] + raised + text[match.end(2):], "core_clk insertion max rise"
 
 
-FAULTS = [raise_setup, raise_clock_to_output, raise_insertion]
+# Arcs altered in a copy of one mode's slow model
+LIBERTY_FAULTS = [("func", raise_setup), ("func", raise_clock_to_output), ("func", raise_insertion),
+                  ("func133", raise_setup)]
 
 
 def self_test(folder):
-    mode, corner = "func", "slow"
-    print(f"self-test: intact model {mode} {corner}")
-    intact = Comparison(folder)
-    intact.compare(mode, corner)
-    if intact.failures:
-        print("self-test: FAIL, the intact model did not pass")
-        return False
-    caught = 0
+    corner = "slow"
     scratch = os.path.join(folder, "accuracy", "selftest")
     os.makedirs(scratch, exist_ok=True)
-    for fault in FAULTS:
+
+    # The intact models must pass before any damage counts
+    for mode in [mode for mode in MODES if mode in {mode for mode, _ in LIBERTY_FAULTS}]:
+        print(f"self-test: intact model {mode} {corner}")
+        intact = Comparison(folder)
+        intact.compare(mode, corner)
+        if intact.failures:
+            print(f"self-test: FAIL, the intact model {mode} {corner} did not pass")
+            return False
+
+    # Damaged copies, each with what the comparison must name
+    cases = []
+    for mode, fault in LIBERTY_FAULTS:
         with open(os.path.join(folder, f"fdu_{mode}_{corner}.lib")) as text:
             damaged, expected = fault(text.read())
         liberty = os.path.join(scratch, f"fdu_{mode}_{corner}_{fault.__name__}.lib")
         with open(liberty, "w") as text:
             text.write(damaged)
-        print(f"self-test: fdu_{mode}_{corner}.lib with {expected} raised by 0.2 ns")
+        cases.append((mode, f"fdu_{mode}_{corner}.lib with {expected} raised by 0.2 ns", {"liberty": liberty}, expected))
+
+    # The 133 MHz grade's constraints with the 120 MHz period
+    with open(os.path.join(folder, "work", "fdu_func133_model.sdc")) as text:
+        original = text.read()
+    damaged = original.replace("create_clock -name core_clk -period 7.5000 ", "create_clock -name core_clk -period 8.3330 ", 1)
+    if damaged == original:
+        raise ReportError("self-test: fdu_func133_model.sdc does not create core_clk at 7.5000 ns")
+    constraints = os.path.join(scratch, "fdu_func133_model.sdc")
+    with open(constraints, "w") as text:
+        text.write(damaged)
+    cases.append(("func133", "fdu_func133_model.sdc with core_clk at 8.333 ns", {"sources": {"model conditions": constraints}},
+                  "core_clk 8.333 ns, not 7.5 ns of func133"))
+
+    caught = 0
+    for mode, what, options, expected in cases:
+        print(f"self-test: {what}")
         checker = Comparison(folder)
         try:
-            checker.compare(mode, corner, liberty)
+            checker.compare(mode, corner, **options)
         except ReportError as error:
             checker.fail(str(error))
         if not checker.failures:
-            print(f"self-test: FAIL, the comparison passed {expected} raised")
+            print(f"self-test: FAIL, the comparison passed {what}")
         elif not any(expected in failure for failure in checker.failures):
             print(f"self-test: FAIL, the comparison failed without naming {expected}")
         else:
             print("self-test: the comparison failed as it must")
             caught += 1
     shutil.rmtree(scratch, ignore_errors=True)
-    print(f"self-test: {caught} of {len(FAULTS)} altered arcs caught")
-    return caught == len(FAULTS)
+    print(f"self-test: {caught} of {len(cases)} altered arcs and constraints caught")
+    return caught == len(cases)
 
 
 parser = argparse.ArgumentParser()
