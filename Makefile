@@ -202,7 +202,8 @@ eco-picture: $(FLOW_DIR)/reports/eco_placement.png
 
 # Routed timing in each mode at each corner, on the extracted parasitics
 ROUTED_REPORTS := $(foreach mode,func func133 shift,$(foreach corner,slow fast,$(FLOW_DIR)/reports/routed_$(mode)_$(corner)/summary.txt))
-$(FLOW_DIR)/reports/routed_%/summary.txt: $(FLOW_DIR)/fdu_final.odb
+$(FLOW_DIR)/reports/routed_%/summary.txt: $(FLOW_DIR)/fdu_final.odb flow/timing.tcl $(CONSTRAINTS) \
+    constraints/fdu_func.sdc constraints/fdu_func133.sdc constraints/fdu_shift.sdc
 	$(call run,timing_routed_$*,CORNERS=$(lastword $(subst _, ,$*)) MODE=$(firstword $(subst _, ,$*)) \
 	    REPORT_NAME=routed_$* SDC_FILE=constraints/fdu_$(firstword $(subst _, ,$*)).sdc CLOCK_TREE_BUILT=1 \
 	    SPEF_FILE=$(FLOW_DIR)/fdu_final.spef INPUT_DB=$(FLOW_DIR)/fdu_final.odb $(OPENROAD) flow/timing.tcl)

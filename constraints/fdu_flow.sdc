@@ -26,3 +26,10 @@ set_input_delay {*}$core_arrival 0.0 [get_ports {scan_en test_mode}]
 # broadcast trees stay buffered while repair does not chase the 7.5 ns
 # core_clk period or the 7.0 ns crossing bound on them.
 set_max_delay 10.0 -from [get_ports {scan_en test_mode}]
+
+# Room for the metal-only change. The weight-slot logic of the ECO
+# revision, made of spare gates, lies on the paths into the weight SRAMs'
+# enables and addresses; in release 1.2 it added 1.18 ns to them, and the
+# ECO script cannot repair timing. Here those paths are bounded by 6.0 ns,
+# so the base keeps 1.5 ns of the 7.5 ns period for the change.
+set_max_delay 6.0 -to [get_pins {u_weight_store.u_wt_ram*.u_macro/A_MEN u_weight_store.u_wt_ram*.u_macro/A_WEN u_weight_store.u_wt_ram*.u_macro/A_ADDR*}]

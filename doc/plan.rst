@@ -268,27 +268,38 @@ insertion delay does not eat into them.
    * - Interface
      - Clock
      - Outside delay
-     - Left inside, after 250 or 300 ps of uncertainty
+     - Left inside in ``func``, after 250 or 300 ps of uncertainty
+     - Left inside in ``func133``
    * - Element stream inputs
      - ``core_clk``
      - 3.75 ns
      - 4.33 ns to the first register
+     - 3.5 ns
    * - ``elem_ready``
      - ``core_clk``
      - 4.2 ns
      - 3.88 ns from the register
+     - 3.05 ns
    * - ``frame_sync``
      - ``core_clk``
      - 4.5 ns
      - 3.58 ns to the first register
+     - 2.75 ns
    * - Beam stream outputs
      - ``out_clk``
      - 4.0 ns
      - 5.7 ns from the register
+     - 5.7 ns
    * - ``beam_ready``
      - ``out_clk``
      - 4.0 ns
      - 5.7 ns to the first register
+     - 5.7 ns
+   * - Scan ports
+     - ``core_clk``, ``out_clk`` for chain 7
+     - 4.0 ns
+     - 4.08 ns
+     - 3.25 ns on ``core_clk``
 
 Every port is registered at the block edge, so each budget holds a register, the port's buffer and
 the wire to the pin.

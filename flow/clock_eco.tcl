@@ -143,6 +143,11 @@ if {[llength $moved] > 0} {
 # with every other cell locked, and its nets are routed again.
 set hold_cell_eco sg13g2_dlygate4sd1_1
 set hold_eco_margin 0.03
+
+# An endpoint whose setup slack at the slow corner is under this, in ns,
+# gets no delay cell: the cell adds about 0.35 ns there, and the period is
+# 7.5 ns. Such an endpoint is reported and left to sign-off.
+set hold_eco_setup_reserve 0.5
 define_process_corner -ext_model_index 0 nominal
 for {set round 0} {$round < 2} {incr round} {
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
@@ -158,6 +163,11 @@ for {set round 0} {$round < 2} {incr round} {
     foreach path $paths {
         set pin [get_property $path endpoint]
         set name [get_full_name $pin]
+        set setup_paths [find_timing_paths -to $pin -path_delay max -corner slow -group_path_count 1]
+        if {[llength $setup_paths] > 0 && [get_property [lindex $setup_paths 0] slack] < $hold_eco_setup_reserve} {
+            puts "clock_eco: [format %.4f [get_property $path slack]] ns of hold at $name left alone, setup slack [format %.3f [get_property [lindex $setup_paths 0] slack]] ns at slow"
+            continue
+        }
         set box [[sta::sta_to_db_pin $pin] getBBox]
         set x [expr {([$box xMin] + [$box xMax]) / 2}]
         set y [expr {([$box yMin] + [$box yMax]) / 2}]

@@ -236,12 +236,14 @@ size_clock_branches $clock_root_buffer $clock_branch_buffer $clock_sizing_guard
 size_clock_branches $clock_branch_buffer [lindex $clock_leaf_sizes 0] $clock_sizing_guard
 report_clock_skew
 
-# Useful skew for the SRAM read paths at 7.5 ns: SRAM clocks earlier
-# within the skew budget, then late capture leaves where the read paths
-# still lack the margin
+# Useful skew for the SRAM read paths at 7.5 ns: capture registers off
+# branch nets, SRAM clocks earlier within the skew budget, then late
+# capture leaves where the read paths still lack the margin
 source flow/clock_skew.tcl
-advance_macro_clocks core_clk $clock_skew_margin $clock_skew_budget
-delay_capture_leaves core_clk $clock_skew_margin [lindex $clock_buffers 0] $clock_skew_stages
+move_capture_registers core_clk $clock_skew_margin $clock_fanout_limit
+advance_macro_clocks core_clk $clock_skew_margin $clock_skew_budget $clock_skew_reach
+delay_capture_leaves core_clk $clock_skew_margin [lindex $clock_buffers 0] $clock_skew_stages $clock_skew_stage_delay
+detailed_placement
 report_clock_skew
 
 # Repair setup, then hold at both corners with a small margin

@@ -148,15 +148,20 @@ set clock_branch_buffer sg13g2_buf_8
 set clock_sizing_guard 0.02
 
 # Useful skew for the SRAM read paths: the slack in ns that an SRAM's
-# read paths must reach before its clock chain or its capture leaves are
-# left alone, and the most buffers put ahead of one capture leaf
+# read paths must reach before its clock or its capture leaves are left
+# alone, the most buffers put ahead of one capture leaf and the delay in
+# ns that one such buffer adds, and how far in um an SRAM's own clock
+# buffer may stand from the net that feeds it (one tree buffer spacing)
 set clock_skew_margin 0.25
 set clock_skew_stages 4
+set clock_skew_stage_delay 0.13
+set clock_skew_reach 400
 
-# Skew budget in ns on placement parasitics, against the limit of 0.6 ns:
-# routed arrivals spread about 0.1 ns wider than the placement estimate
-# (release 1.2: 0.389 ns at the clock tree stage, 0.482 ns routed)
-set clock_skew_budget 0.47
+# Skew budget in ns on placement parasitics, against the limit of 0.6 ns.
+# On release 1.2 the routed spread over registers and SRAM clock pins came
+# out up to 0.135 ns wider than the placement estimate: SRAM pins arrived
+# up to 0.24 ns earlier routed, the latest register about 0.1 ns earlier.
+set clock_skew_budget 0.43
 
 # Clock nets are routed on Metal4 and Metal5, so their estimate takes
 # Metal4's resistance, under a third of the platform's default for clocks

@@ -1,7 +1,8 @@
 # Trial of the SRAM read-path skew steps on a clock-tree database, with
 # placement parasitics, against the flow constraints (core_clk at 7.5 ns).
 # INPUT_DB is a stage database from the clock tree on; STEPS lists the
-# steps: macros (advance_macro_clocks), leaves (delay_capture_leaves) and
+# steps: captures (move_capture_registers), macros (advance_macro_clocks),
+# leaves (delay_capture_leaves) and
 # repair (setup repair as in the flow). Prints slack and skew after each.
 source flow/open.tcl
 source flow/clock_skew.tcl
@@ -41,8 +42,9 @@ proc trial_report {label} {
 trial_report start
 foreach step $steps {
     switch $step {
-        macros { advance_macro_clocks core_clk $clock_skew_margin $clock_skew_budget }
-        leaves { delay_capture_leaves core_clk $clock_skew_margin [lindex $clock_buffers 0] $clock_skew_stages }
+        captures { move_capture_registers core_clk $clock_skew_margin $clock_fanout_limit }
+        macros { advance_macro_clocks core_clk $clock_skew_margin $clock_skew_budget $clock_skew_reach }
+        leaves { delay_capture_leaves core_clk $clock_skew_margin [lindex $clock_buffers 0] $clock_skew_stages $clock_skew_stage_delay }
         repair { repair_timing -setup -setup_margin $setup_margin -repair_tns 100 }
         default { error "trial: unknown step $step" }
     }
