@@ -160,12 +160,18 @@ for {set round 0} {$round < 2} {incr round} {
     remove_fillers
     global_route -start_incremental
     set added {}
+    # Take the endpoints and their slack first: a later search frees these paths
+    set endpoints {}
     foreach path $paths {
-        set pin [get_property $path endpoint]
+        lappend endpoints [list [get_property $path endpoint] [get_property $path slack]]
+    }
+    foreach endpoint $endpoints {
+        lassign $endpoint pin hold_slack
         set name [get_full_name $pin]
         set setup_paths [find_timing_paths -to $pin -path_delay max -corner slow -group_path_count 1]
-        if {[llength $setup_paths] > 0 && [get_property [lindex $setup_paths 0] slack] < $hold_eco_setup_reserve} {
-            puts "clock_eco: [format %.4f [get_property $path slack]] ns of hold at $name left alone, setup slack [format %.3f [get_property [lindex $setup_paths 0] slack]] ns at slow"
+        set setup_slack [expr {[llength $setup_paths] > 0 ? [get_property [lindex $setup_paths 0] slack] : 1e9}]
+        if {$setup_slack < $hold_eco_setup_reserve} {
+            puts "clock_eco: [format %.4f $hold_slack] ns of hold at $name left alone, setup slack [format %.3f $setup_slack] ns at slow"
             continue
         }
         set box [[sta::sta_to_db_pin $pin] getBBox]
@@ -174,7 +180,7 @@ for {set round 0} {$round < 2} {incr round} {
         set number [llength $added]
         insert_buffer -buffer_cell $hold_cell_eco -load_pins $pin -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
             -buffer_name hold_eco_${round}_$number -net_name hold_eco_net_${round}_$number
-        puts "clock_eco: [format %.4f [get_property $path slack]] ns at $name"
+        puts "clock_eco: [format %.4f $hold_slack] ns at $name"
         lappend added [[[[sta::sta_to_db_pin $pin] getNet] getFirstOutput] getInst]
     }
 

@@ -367,10 +367,10 @@ proc delay_capture_leaves {clock margin buffer max_stages stage_delay} {
         if {[llength $ins] == 0} {
             continue
         }
-        set in_path [lindex $ins 0]
-        set in_slack [get_property $in_path slack]
-        set start [sta::sta_to_db_inst [get_cells -of_objects [get_property $in_path startpoint]]]
-        if {$in_slack >= $margin || $start eq "NULL" || ![[$start getMaster] isBlock]} {
+        # A later clock helps every path into the leaf's registers, so the
+        # worst of them decides, whatever starts it
+        set in_slack [get_property [lindex $ins 0] slack]
+        if {$in_slack >= $margin} {
             continue
         }
         set stages 0

@@ -158,10 +158,11 @@ set clock_skew_stage_delay 0.13
 set clock_skew_reach 400
 
 # Skew budget in ns on placement parasitics, against the limit of 0.6 ns.
-# On release 1.2 the routed spread over registers and SRAM clock pins came
-# out up to 0.135 ns wider than the placement estimate: SRAM pins arrived
-# up to 0.24 ns earlier routed, the latest register about 0.1 ns earlier.
-set clock_skew_budget 0.43
+# Routed SRAM clock pins arrive 0.2 to 0.3 ns earlier than this estimate
+# and the latest registers about 0.05 ns earlier (runs 020 and 021). With
+# 0.43 ns the routed spread over registers and SRAM clock pins was
+# 0.502 ns (run 021), so 0.47 ns leaves about 0.05 ns under the limit.
+set clock_skew_budget 0.47
 
 # Clock nets are routed on Metal4 and Metal5, so their estimate takes
 # Metal4's resistance, under a third of the platform's default for clocks
