@@ -181,3 +181,30 @@ runs.
      - -
      - 0 (862 rules)
      - -
+   * - 019
+     - 6717853, 52a0a97
+     - release 1.2's routed base timed in func133 (-0.465 ns in sign-off's timing, 375 endpoints, all SRAM read paths); skew trials on its tree database
+     - +0.368
+     - 0
+     - +0.056 (fast)
+     - 0
+     - -
+     - 0.923
+   * - 020
+     - 52a0a97
+     - base at 7.5 ns, first useful-skew version: func133 +0.047 ns, skew 0.733 ns (FAIL)
+     - +0.880
+     - 0
+     - +0.012 (fast)
+     - 0
+     - not run
+     - 0.924
+   * - 021
+     - 171e304, 1c50956 (clock ECO stage)
+     - base at 7.5 ns, second version: skew 0.502 ns, func133 -0.172 ns on two corner-turn banks (FAIL)
+     - +0.661
+     - 0
+     - +0.035 (fast)
+     - 0
+     - not run
+     - 0.926
