@@ -168,7 +168,7 @@ for {set round 0} {$round < 2} {incr round} {
     foreach endpoint $endpoints {
         lassign $endpoint pin hold_slack
         set name [get_full_name $pin]
-        set setup_paths [find_timing_paths -to $pin -path_delay max -corner slow -group_path_count 1]
+        set setup_paths [find_timing_paths -to $pin -path_delay max -corner slow -group_path_count 1 -sort_by_slack]
         set setup_slack [expr {[llength $setup_paths] > 0 ? [get_property [lindex $setup_paths 0] slack] : 1e9}]
         if {$setup_slack < $hold_eco_setup_reserve} {
             puts "clock_eco: [format %.4f $hold_slack] ns of hold at $name left alone, setup slack [format %.3f $setup_slack] ns at slow"

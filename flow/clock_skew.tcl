@@ -68,9 +68,11 @@ proc clock_skew_span {clock} {
     return [list $earliest $latest]
 }
 
-# Worst setup slack of the paths that start at an SRAM, or 1e9
+# Worst setup slack of the paths that start at an SRAM, or 1e9, over
+# every path group (the first path of an unsorted search is only the
+# first group's worst)
 proc clock_skew_read_slack {inst_name} {
-    set paths [find_timing_paths -from [get_cells $inst_name] -path_delay max -group_path_count 1]
+    set paths [find_timing_paths -from [get_cells $inst_name] -path_delay max -group_path_count 1 -sort_by_slack]
     if {[llength $paths] == 0} {
         return 1e9
     }
@@ -363,7 +365,7 @@ proc delay_capture_leaves {clock margin buffer max_stages stage_delay} {
             continue
         }
         set registers [get_cells -of_objects $pins]
-        set ins [find_timing_paths -to $registers -path_delay max -group_path_count 1]
+        set ins [find_timing_paths -to $registers -path_delay max -group_path_count 1 -sort_by_slack]
         if {[llength $ins] == 0} {
             continue
         }
@@ -376,13 +378,13 @@ proc delay_capture_leaves {clock margin buffer max_stages stage_delay} {
         set stages 0
         set net [$block findNet $name]
         while {$stages < $max_stages} {
-            set outs [find_timing_paths -from $registers -path_delay max -group_path_count 1]
+            set outs [find_timing_paths -from $registers -path_delay max -group_path_count 1 -sort_by_slack]
             set out_slack [expr {[llength $outs] ? [get_property [lindex $outs 0] slack] : 1e9}]
             set leaf_latest -1e9
             foreach pin $pins {
                 set leaf_latest [expr {max($leaf_latest, [clock_skew_arrival $pin])}]
             }
-            set in_slack [get_property [lindex [find_timing_paths -to $registers -path_delay max -group_path_count 1] 0] slack]
+            set in_slack [get_property [lindex [find_timing_paths -to $registers -path_delay max -group_path_count 1 -sort_by_slack] 0] slack]
             # One more stage must leave the registers' own paths their
             # margin and stay within the clock's latest arrival
             if {$in_slack >= $margin || $out_slack < $margin + 0.15 || $leaf_latest + $stage_delay > $latest} {
@@ -413,7 +415,7 @@ proc delay_capture_leaves {clock margin buffer max_stages stage_delay} {
             }
             puts [format "clock skew: leaf %s (%d registers) %d stages later, now at %.3f ns, read slack %.3f ns" \
                 $name [llength $pins] $stages $leaf_latest \
-                [get_property [lindex [find_timing_paths -to $registers -path_delay max -group_path_count 1] 0] slack]]
+                [get_property [lindex [find_timing_paths -to $registers -path_delay max -group_path_count 1 -sort_by_slack] 0] slack]]
         }
     }
     puts "clock skew: $inserted buffers ahead of $delayed capture leaves"
