@@ -217,6 +217,123 @@ for {set round 0} {$round < 2} {incr round} {
     global_connect
     check_placement -verbose
 }
+
+# Setup on the routed wires, at the slow corner against the flow's 7.5 ns,
+# after the hold cells. The read paths' margin was set on the clock tree's
+# placement estimate, which reads the routed SRAM clocks up to 0.3 ns
+# late. Endpoints under the margin are repaired by resizing and buffering
+# on the routed parasitics; only the cells that changed are legalized,
+# with every other cell locked, and the nets on their pins are routed again.
+set setup_eco_margin 0.05
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $::env(FLOW_DIR)/setup_eco.spef
+read_spef $::env(FLOW_DIR)/setup_eco.spef
+file delete $::env(FLOW_DIR)/setup_eco.spef
+set worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
+puts [format "clock_eco: setup on the routed wires %.3f ns at slow" $worst]
+if {$worst < $setup_eco_margin} {
+    set masters [dict create]
+    foreach inst [$block getInsts] {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+    set_dont_use $dont_use
+    remove_fillers
+    global_route -start_incremental
+    repair_timing -setup -setup_margin $setup_eco_margin -repair_tns 100
+    set changed {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+            lappend changed $inst
+        }
+    }
+    puts "clock_eco: setup repair changed or added [llength $changed] cells"
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[lsearch -exact $changed $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    foreach inst $changed {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+    }
+    global_route -end_incremental
+    detailed_route -droute_end_iter $route_iterations -output_drc $::env(FLOW_DIR)/reports/eco_drc.rpt -verbose 1
+    set rounds 0
+    while {[check_antennas] && $rounds < $antenna_rounds} {
+        unset_dont_use $antenna_diode
+        repair_antennas $antenna_diode -ratio_margin 20
+        detailed_route -droute_end_iter $route_iterations -output_drc $::env(FLOW_DIR)/reports/eco_drc.rpt -verbose 1
+        incr rounds
+    }
+    filler_placement $fill_cells
+    global_connect
+    check_placement -verbose
+}
+
+
+# Nets that extraction reads as partly unrouted: the router can reach a
+# pin through a patch or through another pin's shape, which extraction
+# does not follow, and sign-off then fails the net. Their wires are routed
+# again, up to three rounds; the final stage fails on any that is left.
+proc eco_partial_nets {} {
+    set block [ord::get_db_block]
+    extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+    write_spef $::env(FLOW_DIR)/partial_check.spef
+    read_spef $::env(FLOW_DIR)/partial_check.spef
+    file delete $::env(FLOW_DIR)/partial_check.spef
+    report_parasitic_annotation -report_unannotated > $::env(FLOW_DIR)/reports/eco_annotation.txt
+    set nets [dict create]
+    set counted 0
+    set in_partial 0
+    foreach line [split [exec cat $::env(FLOW_DIR)/reports/eco_annotation.txt] "\n"] {
+        if {[regexp {^Found (\d+) partially unannotated drivers} $line]} {
+            set counted 1
+            set in_partial 1
+            continue
+        }
+        if {[regexp {^Found} $line]} {
+            set in_partial 0
+            continue
+        }
+        if {$in_partial && [regexp {^\s+(\S+)\s*$} $line -> pin_name]} {
+            set net [sta::sta_to_db_net [get_nets -of_objects [get_pins $pin_name]]]
+            dict set nets [$net getName] $net
+        }
+    }
+    if {!$counted} {
+        error "clock_eco: no count of partially unannotated drivers in the annotation report"
+    }
+    return [dict values $nets]
+}
+for {set round 0} {$round < 3} {incr round} {
+    set nets [eco_partial_nets]
+    if {[llength $nets] == 0} {
+        break
+    }
+    set names {}
+    foreach net $nets {
+        lappend names [$net getName]
+    }
+    puts "clock_eco: [llength $nets] nets partly missing from the extracted parasitics, routed again: [join $names {, }]"
+    global_route -start_incremental
+    foreach net $nets {
+        odb::dbWire_destroy [$net getWire]
+    }
+    global_route -end_incremental
+    detailed_route -droute_end_iter $route_iterations -output_drc $::env(FLOW_DIR)/reports/eco_drc.rpt -verbose 1
+}
+
 check_antennas -report_file $::env(FLOW_DIR)/reports/antenna_eco.txt
 
 write_db $::env(FLOW_DIR)/11_eco.odb

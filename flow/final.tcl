@@ -2,6 +2,87 @@
 source flow/open.tcl
 set flow_dir $::env(FLOW_DIR)
 
+# Nets that extraction reads as partly unrouted. The router can reach a
+# pin through a patch or through another pin's shape, which extraction
+# does not follow, and sign-off then fails the net; routing it again gives
+# the same wires. A spare input so reached moves to another tie cell of
+# its island with room, which only rewires the tie, and both nets are
+# routed again. Each check runs in a session of its own, as extraction
+# changes the database that it reads; up to three rounds.
+proc final_partial_pins {db} {
+    set out $::env(FLOW_DIR)/reports/partial_pins.txt
+    exec env INPUT_DB=$db PARTIAL_OUT=$out CORNERS=slow openroad -no_splash -exit scripts/partial_nets.tcl \
+        >& $::env(FLOW_DIR)/logs/partial_nets.log
+    return [split [string trim [exec cat $out]] "\n"]
+}
+set block [ord::get_db_block]
+set tie_master [lindex $spare_tie 0]
+set pins [final_partial_pins $::env(INPUT_DB)]
+for {set round 1} {[llength $pins] > 0} {incr round} {
+    if {$round > 3} {
+        error "final: nets still partly unrouted after three rounds: [join $pins {, }]"
+    }
+    set nets [dict create]
+    foreach name $pins {
+        set iterm [sta::sta_to_db_pin [get_pins $name]]
+        set net [$iterm getNet]
+        dict set nets [$net getName] $net
+        set driver [$net getFirstOutput]
+        if {![$iterm isInputSignal] || $driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne $tie_master} {
+            continue
+        }
+        lassign [[$iterm getInst] getLocation] x y
+        set best ""
+        set best_distance 0
+        foreach other [$block getInsts] {
+            if {[[$other getMaster] getName] ne $tie_master || $other eq [$driver getInst]} {
+                continue
+            }
+            set other_net [[$other findITerm L_LO] getNet]
+            if {$other_net eq "NULL" || [llength [$other_net getITerms]] > $spare_tie_fanout} {
+                continue
+            }
+            lassign [$other getLocation] other_x other_y
+            set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+            if {$best eq "" || $distance < $best_distance} {
+                set best $other_net
+                set best_distance $distance
+            }
+        }
+        if {$best eq ""} {
+            continue
+        }
+        # Spares and their tie nets are dont_touch: lifted for the rewiring alone
+        set spare [$iterm getInst]
+        set kept [list [$spare isDoNotTouch] [$net isDoNotTouch] [$best isDoNotTouch]]
+        $spare setDoNotTouch 0
+        $net setDoNotTouch 0
+        $best setDoNotTouch 0
+        $iterm disconnect
+        $iterm connect $best
+        $spare setDoNotTouch [lindex $kept 0]
+        $net setDoNotTouch [lindex $kept 1]
+        $best setDoNotTouch [lindex $kept 2]
+        dict set nets [$best getName] $best
+        puts "final: $name from [$net getName] to [$best getName], [expr {$best_distance / 1000.0}] um away"
+    }
+    puts "final: round $round, [dict size $nets] nets routed again: [join [dict keys $nets] {, }]"
+    set_thread_count $::env(ROUTE_THREADS)
+    set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$max_routing_layer
+    global_route -start_incremental
+    dict for {name net} $nets {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental
+    detailed_route -droute_end_iter $route_iterations -output_drc $flow_dir/reports/final_drc.rpt -verbose 1
+    set_thread_count $::env(THREADS)
+    write_db $flow_dir/final_partial.odb
+    set pins [final_partial_pins $flow_dir/final_partial.odb]
+    file delete $flow_dir/final_partial.odb
+}
+
 # Database, DEF and netlist, ahead of extraction, which drops the router's patches
 write_db $flow_dir/fdu_final.odb
 write_def $flow_dir/fdu_final.def
@@ -41,3 +122,33 @@ fcopy $source $target
 close $source
 close $target
 file rename -force $spef_file.tmp $spef_file
+
+# Every loaded net must be whole in these parasitics. The router can reach
+# a pin through a patch or through another pin's shape, which extraction
+# does not follow, and sign-off then reads the net as partly unrouted.
+read_spef $spef_file
+report_parasitic_annotation -report_unannotated > $flow_dir/reports/parasitic_annotation.txt
+set partial {}
+set counted 0
+set in_partial 0
+foreach line [split [exec cat $flow_dir/reports/parasitic_annotation.txt] "\n"] {
+    if {[regexp {^Found (\d+) partially unannotated drivers} $line -> count]} {
+        set counted 1
+        set in_partial 1
+        continue
+    }
+    if {[regexp {^Found} $line]} {
+        set in_partial 0
+        continue
+    }
+    if {$in_partial && [regexp {^\s+(\S+)\s*$} $line -> pin_name]} {
+        lappend partial $pin_name
+    }
+}
+if {!$counted} {
+    error "final: no count of partially unannotated drivers in the annotation report"
+}
+if {[llength $partial] > 0} {
+    error "final: [llength $partial] nets are partly missing from the extracted parasitics, driven by [join $partial {, }]"
+}
+puts "final: every loaded net is whole in the extracted parasitics"
