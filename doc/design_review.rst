@@ -269,3 +269,90 @@ scan shift; insertion stays under 2.7 ns; the port registers stay within 300 ps 
 a spare flop 150 um from an ``sg13g2_buf_4`` leaf sees about 90 ps of slew at typical; the spare
 flops stay clocked, so the ECO keeps its flops on existing leaves; and the flops' clock-pin energy at
 typical is flat against the slower edges of smaller leaves.
+
+Speed grade at 133 MHz
+----------------------
+
+The requirements, the plan's Timing section and run 019's worst-path excerpt were read for faults
+between the parts, and the first version of ``flow/clock_skew.tcl`` was run on release 1.2's clock
+tree database with the flow's constraints. The read-only timing runs behind the cases below were made
+on release 1.2's routed databases in ``func133``. The fixes are in the committed flow and plan.
+
+.. list-table:: Findings on the speed grade
+   :header-rows: 1
+   :widths: 5 30 9 34 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R13-1
+     - The ECO revision's weight-slot logic lies on the paths into the weight SRAMs' enables and
+       addresses. In release 1.2 at 7.5 ns, ``u_parser.weight_address[1]`` through seven spare gates
+       to ``u_wt_ram1`` ``A_MEN`` has +0.212 ns in the ECO revision against +1.387 ns in the base.
+       Moving that SRAM's clock 0.365 ns earlier, as the first skew script did, leaves the ECO
+       revision at about -0.15 ns, and the metal-only script cannot repair timing.
+     - serious
+     - The flow's constraints bound the paths into the weight SRAMs' enables and addresses by
+       6.0 ns, so the base keeps 1.5 ns of the period for the change.
+     - the ECO revision's timing in ``func133`` on the new base (run 023)
+   * - R13-2
+     - The first script left the read paths failing: -0.163 ns on release 1.2's tree. SRAMs share
+       balancing chains and pin buffers (``u_ct_bank2`` and ``u_ct_bank3``, ``u_ct_bank0`` and
+       ``u_ct_bank1``, ``u_wt_ram3`` and the FIFO SRAM's write clock), so removing a chain's top
+       buffers moved SRAMs that needed little to the floor, and they then blocked the others.
+     - serious
+     - Each SRAM gets its own copy of its pin buffer, fed from an earlier net of its branch, and
+       moves only as far as its read paths need.
+     - run 019's trial; runs 021 and 022
+   * - R13-3
+     - Five capture registers of failing read paths hung on branch nets, where the leaf step could
+       not reach them; they were among the worst endpoints (``u_weight_store.capture[80]`` was
+       clocked at 1.666 ns against 1.805 ns for its SRAM's other captures). ``flow/clock_eco.tcl``
+       then moved three of them to leaves after routing, without a setup check.
+     - serious
+     - Those registers move to a leaf below their branch before the skew steps.
+     - run 019's trial (WNS -0.473 to -0.333 ns from this step alone); runs 021 and 022
+   * - R13-4
+     - The leaf step checked the leaf's arrival before adding a stage, so leaves ended up to
+       0.027 ns past the latest register, and the spread went to 0.490 ns against a budget of
+       0.47 ns. On release 1.2 the routed spread came out up to 0.135 ns wider than the estimate, not
+       0.1 ns, so 0.47 ns could read about 0.59 ns routed against the limit of 0.6 ns.
+     - moderate
+     - A stage is added only while one more (0.13 ns) keeps the leaf at or before the latest
+       arrival. The budget was 0.43 ns in run 021, whose routed spread of 0.502 ns let it rise to
+       0.47 ns.
+     - ``make check-clocks`` in ``func``, ``func133`` and ``shift`` at both corners: 0.502 ns
+       (run 021) and 0.538 ns (run 022)
+   * - R13-5
+     - ``flow/clock_eco.tcl`` adds a delay cell at every fast-corner hold endpoint under 0.03 ns
+       without a setup check. It did no harm on release 1.2, where every such endpoint had over
+       1.93 ns of setup slack in ``func133``, but the margin is thinner at 7.5 ns.
+     - minor
+     - An endpoint with under 0.5 ns of setup slack at slow gets no cell and is reported.
+     - the stage's log: no endpoint left alone in runs 021 and 022
+   * - R13-6
+     - The plan's measure said placement does not change, though placement now runs at 7.5 ns; the
+       port budget table gave only ``func``; the routed timing reports did not follow a change of
+       their constraints.
+     - minor
+     - The plan is corrected and gives the ``func133`` budgets; the routed reports depend on the
+       constraint files.
+     - reading; ``make routed-timing``
+
+The check found no fault in these. The SRAMs' read access at slow is 6.27 to 6.73 ns in the Liberty
+and about 0.17 ns more with a slow clock edge; their Liberty gives no minimum period, and the minimum
+clock pulse width is 0.40 ns at slow. Read-path hold at fast is at least 1.79 ns on release 1.2, so
+an SRAM clock 0.4 ns earlier keeps it. The reset bound of 6.0 ns and the crossing bound of 7.0 ns
+hold with over 4.9 ns and 6.1 ns of slack; every sign-off entry with modes lists ``func133``.
+``elem_ready`` has +2.384 ns in ``func133``, ``frame_sync`` +0.851 ns (the tightest port), and the
+clock-gate enables at least +2.797 ns. Not checked at the time of the review: the new base's power,
+clock-pin slew, IR drop, spares, scan and sign-off, which the release runs judge.
+
+Two faults were found by the runs after the review, not by it. The skew steps first took the worst
+path of the first path group only, so some capture leaves were judged on a reset recovery path and
+got no stage (run 021); every group is now judged. A spare's tie net reached one input through a
+patch that extraction drops, and sign-off's ``parasitics`` check failed the net (runs 021 and 022);
+the final stage now fails on such a net, and moves the input to another tie cell before routing
+both nets again.

@@ -425,26 +425,88 @@ Measures
    placement, the tree's repair and the repair after global route work against ``func133``, and
    ``func`` follows with 0.833 ns more. Hold is repaired at both corners, as before.
 2. **Useful skew on the read paths** (``flow/clock_skew.tcl``), after the power sizing of the tree
-   and before repair:
+   and before repair, in three steps:
 
-   - Each SRAM whose read paths lack 0.25 ns loses balancing buffers that clock SRAMs alone above its
-     clock pin, from the top, while every SRAM below stays no earlier than the clock's latest register
-     arrival less 0.47 ns. The buffer at the pin stays, so the pin keeps its slew. The budget is
-     0.47 ns on placement parasitics because routed arrivals spread about 0.1 ns wider (release 1.2:
-     0.389 ns at the tree stage, 0.482 ns routed), against the limit of 0.6 ns.
-   - Each leaf whose registers capture a read path that still lacks 0.25 ns gets a
-     ``sg13g2_buf_4`` ahead of its leaf buffer, up to four, while the paths that start at those
-     registers keep 0.4 ns and the leaf stays under the clock's latest arrival.
-   - An earlier SRAM clock also gives its inputs more hold margin; the read paths' hold at the fast
-     corner loses the same time and is checked by sign-off.
+   - A register that captures a read path short of 0.25 ns but hangs on a branch net, beside the
+     buffers that the branch drives, moves to the nearest leaf below that branch with room. The tree
+     builder left five such capture registers, and they were the earliest of their SRAM's captures.
+   - Each SRAM whose read paths lack 0.25 ns gets its own copy of the buffer at its clock pin, in
+     the same place, fed from an earlier net of its branch: as far up as its read paths need, no
+     earlier than the clock's latest register arrival less 0.47 ns, no more than 400 um from that
+     net's driver, and never onto a net at the fanout limit of 8. The old buffer, and the balancing
+     chain above it, go where they drive nothing else. SRAMs that share a chain so move apart, each
+     only as far as it needs. The budget of 0.47 ns holds on placement parasitics; with 0.43 ns the
+     routed spread over registers and SRAM clock pins was 0.502 ns (run 021), against the limit of
+     0.6 ns.
+   - Each leaf that holds a register capturing a read path still short of 0.25 ns gets a
+     ``sg13g2_buf_4`` ahead of its leaf buffer, up to four, while the paths that start at its
+     registers keep 0.4 ns and one more stage (0.13 ns) keeps the leaf at or before the clock's
+     latest arrival.
 
-   The power-aware leaf sizing stays: no leaf of a worst path is on the register side of the
-   failing paths except the capture leaves, which this step moves.
-3. **No change of RTL, placement, pins or SRAM positions.** None of the other kinds fails, and the
-   worst register paths (+0.080 ns) are left to repair. The outline stays.
+   An earlier SRAM clock gives its inputs more hold margin, and the read paths' hold at the fast
+   corner, over 1.79 ns on release 1.2, loses the same time. The power-aware leaf sizing stays; only
+   capture leaves get a stage.
+3. **Room for the metal-only change.** The ECO revision's weight-slot logic, built from spare gates,
+   lies on the paths into the weight SRAMs' enables and addresses and added 1.18 ns to them in
+   release 1.2 (``u_wt_ram1`` enable: +1.387 ns in the base at 7.5 ns, +0.212 ns in the ECO
+   revision). An earlier weight SRAM clock takes that margin. The flow's constraints bound those
+   paths by 6.0 ns, so the base keeps 1.5 ns of the period for the change, which its script cannot
+   repair.
+4. **The clock ECO stage keeps setup.** ``flow/clock_eco.tcl`` puts no hold delay cell on an
+   endpoint with under 0.5 ns of setup slack at the slow corner, and reports it. After the hold
+   cells it repairs setup on the routed wires against 7.5 ns, legalizing only the cells that
+   change.
+5. **No change of RTL, floorplan, pins or SRAM positions.** None of the other kinds fails, and the
+   worst register paths (+0.080 ns) are left to repair. Placement follows the flow's constraints.
+   The outline stays.
 
-On release 1.2's tree database, the first step alone took the worst slack at placement parasitics
-from -0.473 to -0.163 ns and the total from -75.44 to -0.97 ns (run 019's trial).
+On release 1.2's tree database with placement parasitics, the steps took the worst slack from
+-0.473 ns to -0.333 ns (capture registers), -0.157 ns (SRAM clocks, the rest of it on a fringe
+rotator register path) and, with one capture stage on 12 leaves and setup repair, to -0.002 ns, with
+the spread over registers and SRAMs unchanged at 0.389 ns (run 019's trial).
+
+Results
+~~~~~~~
+
+Four builds decided the measures (runs 020 to 022):
+
+.. list-table:: The base at 7.5 ns, the project's routed timing at slow
+   :header-rows: 1
+
+   * - Run
+     - Skew steps
+     - ``func133`` WNS (ns)
+     - ``core_clk`` skew (ns)
+   * - 019
+     - none (release 1.2)
+     - -0.439
+     - 0.482
+   * - 020
+     - balancing buffers taken from the top of shared chains; leaf stage within 0.1 ns of the latest
+     - +0.047
+     - 0.733, over the limit
+   * - 021
+     - capture registers off branch nets, each SRAM on its own buffer, budget 0.43 ns
+     - -0.172
+     - 0.502
+   * - 022
+     - every path group judged, budget 0.47 ns, setup repair on the routed wires
+     - -0.012
+     - 0.538
+
+The 133 MHz grade is therefore not met in release 1.3: ``u_ct_bank0``'s read paths miss 7.5 ns by
+up to 0.012 ns on the flow's parasitics, which is a period of about 7.52 ns, and the item stands in
+``signoff/pending`` for both revisions. Every other path in ``func133``, and ``func`` and ``shift``,
+meet their periods. What limits the grade is where the corner-turn SRAM and its capture registers
+are clocked: the tree stage judges the capture leaves on placement parasitics, which read the clock
+nets near the corner-turn banks about 0.3 ns late, so it stopped those leaves after one stage, while
+the routed skew of 0.538 ns leaves room for more. The next measure is to put the capture-leaf stages
+on the routed database. A change of RTL is not needed for it: each read path holds one gate.
+
+Two faults that the runs found are fixed in the flow. The final stage now fails on a net that
+extraction reads as partly unrouted, which a spare's tie net was in runs 021 and 022 (a patch that
+extraction drops), and moves such a spare input to another tie cell before routing both nets again.
+The clock ECO stage repairs setup on the routed wires before the final stage.
 
 Floorplan
 ---------
