@@ -208,3 +208,12 @@ runs.
      - 0
      - not run
      - 0.926
+   * - 022
+     - 48127a8 (build d), 602d4f4 (build e)
+     - base at 7.5 ns, third version with the routed setup step and the whole-net repair; build e whole sign-off: all but slack (func133 -0.022 ns) and record
+     - +0.811
+     - 0
+     - +0.033 (fast)
+     - 0
+     - 0
+     - 0.925

@@ -3,7 +3,8 @@
 Kildare-FDU is the delay, beamforming and fringe-stopping block of a radio-telescope beamformer ASIC.
 It takes 32 elements of a phased-array feed over 64 channels, corrects each element's delay as a
 phase per channel, forms 16 partial beams with eight complex multiply-accumulate lanes, and removes
-each beam's fringe rotation. It is one flat block, `fdu`, in IHP SG13G2 at 120 MHz, with nine SRAMs.
+each beam's fringe rotation. It is one flat block, `fdu`, in IHP SG13G2 at 120 MHz, with nine SRAMs. A 133 MHz speed grade
+(mode `func133`, `core_clk` at 7.5 ns) is in work for release 1.3 and is not met yet.
 The specification is [doc/plan.rst](doc/plan.rst) with [doc/interface.rst](doc/interface.rst).
 
 ![Placed fdu with its spare islands](runs/017-release.png)
@@ -13,6 +14,73 @@ islands as black squares (each drawn at least 50 um wide). Cells that synthesis 
 name take the unit of most of the named cells on their nets. It is drawn by `make release-picture`
 (`flow/release_picture.py` and `flow/release_render.py`) from the base database of the release run,
 run 017, and has the same bytes as the picture of run 015.
+
+## Release 1.3, in work
+
+Release 1.3 is to sign off both revisions in a second functional mode, `func133`, with `core_clk` at
+7.5 ns (133 MHz), beside `func` at 8.333 ns for the 120 MHz part. It is **not released**: the grade
+misses by 0.022 ns in sign-off, `make release` has not run for it, and the kit's extra DRC rules have
+not run on its layouts. What has landed:
+
+- The limits with the mode `func133` (commit 6717853), its SDC, both revisions' sign-off
+  configurations with `func` first, and every exception read again at 7.5 ns: the crossing bound is
+  now 7.0 ns, below the shortest functional period, and the reset bound of 6.0 ns still fits one
+  cycle (the plan's Timing section).
+- The hand-off views of `func133`, with their checks, self-tests (24 and 5 faults) and the trial top
+  in both functional modes (commit 315d076).
+- The timing plan: release 1.2 timed in `func133` (run 019: -0.465 ns in sign-off, 375 endpoints,
+  all of them SRAM read paths, with the SRAMs clocked up to 0.47 ns after their capture registers),
+  the endpoints grouped by kind (`scripts/path_groups.tcl`), the 20 worst paths
+  (`runs/019-worst-paths.txt`, `scripts/worst_paths.py`) and the review findings R13-1 to R13-6 in
+  [doc/design_review.rst](doc/design_review.rst).
+- The flow at 7.5 ns with useful skew on the read paths (`flow/clock_skew.tcl`): capture registers
+  off branch nets, each read SRAM on its own clock buffer fed from an earlier net, and stages ahead
+  of capture leaves, within a skew budget; a 6.0 ns bound in the flow on the weight SRAMs' enables
+  and addresses, which keeps room for the metal-only change; setup repair on the routed wires; and
+  a final stage that fails on a net that extraction reads as partly unrouted and repairs a spare's
+  tie net so reached (runs 020 to 022).
+
+The best base so far is run 022's working build (flow of commit 602d4f4, same design files as
+49e8f83), and the figures below are its sign-off runs, not a release's:
+
+| Slack (ns), 5% derate, specified uncertainty | Mode | Corner | Release 1.2 (run 019) | Run 022 |
+|---|---|---|---|---|
+| setup | `func` | slow | +0.368 | +0.811 |
+| setup | `func` | typical | +2.370 | +2.519 |
+| setup | `func` | fast | +2.805 | +2.914 |
+| setup | `func133` | slow | **-0.465** | **-0.022** |
+| setup | `func133` | typical | +1.537 | +1.686 |
+| setup | `func133` | fast | +1.972 | +2.081 |
+| setup | `shift` | slow | +2.878 | +2.705 |
+| setup | `shift` | typical | +4.031 | +3.995 |
+| setup | `shift` | fast | +4.657 | +4.746 |
+| hold | `func`, `func133` | slow | +0.251 | +0.228 |
+| hold | `func`, `func133` | typical | +0.152 | +0.119 |
+| hold | `func`, `func133` | fast | +0.056 | +0.033 |
+| hold | `shift` | slow, typical, fast | +0.251, +0.152, +0.060 | +0.228, +0.119, +0.033 |
+
+- Run 022's base: `SIGNOFF FAIL fdu: 28 passed; failed: slack, record`. `slack` fails only on
+  `func133` at slow (9 endpoints of `u_ct_bank0`'s read paths, 0.096 ns in all), which stands in
+  [signoff/pending](signoff/pending) for both revisions; `record` fails because its figures are still
+  release 1.2's. The other 28 checks passed, among them DRC, LVS, equivalence, the bench, coverage,
+  mutants, the gate-level simulation, power, IR drop (0.076%), clocks (clock-pin slew 132 ps at
+  typical), the port budgets, the crossings and the goals.
+- Power on the sustained workload at 120 MHz, typical, `func`: 53.88 mW against 53.36 mW in release
+  1.2 (goal 57.0 mW); clock 12.99 mW, sequential 19.66, combinational 13.54, SRAMs 7.70.
+- `make check-clocks`: `core_clk` skew 0.538 ns and insertion 2.297 ns at slow (limits 0.6 and
+  2.7 ns); `out_clk` 0.048 and 0.657 ns.
+- The ECO revision on that base (run 023) keeps the weight SRAMs' enable and address paths at
+  +0.712 ns in `func133` (+2.01 ns in the base), so the 6.0 ns bound did its job.
+- The 20 worst paths of run 022 are in `runs/022-worst-paths.txt`, its layout in
+  `runs/022-layout.png`.
+
+What is open for release 1.3: the grade itself (`u_ct_bank0`'s read paths, by 0.022 ns; the next
+measure, stages ahead of the capture leaves on the routed database where the tree stage's estimate
+stopped them short, is in run 024), the record of sign-off figures, `make release` from a clean clone
+with `make compare-views` against a second build, `make drc-extra` on both new layouts, the view
+checksums, and the integration notes' figures for the new views. `.ci/run` passed on a fresh clone
+of commit 1c50956 with an empty HOME (12 min 30 s); the flow changes since then are after placement,
+which the test command does not reach.
 
 ## Release 1.2
 
@@ -105,7 +173,7 @@ as a macro.
 | `fdu.gds` | layout, as streamed by the flow |
 | `fdu.lef` | abstract with every used layer blocked, and antenna figures on every signal pin |
 | `fdu.v`, `fdu_pg.v` | final netlist, without and with supply connections |
-| `fdu_func.sdc`, `fdu_shift.sdc` | constraints of each mode, resolved on the layout |
+| `fdu_func.sdc`, `fdu_func133.sdc`, `fdu_shift.sdc` | constraints of each mode, resolved on the layout (`fdu_func133.sdc` from release 1.3 on) |
 | `fdu_<mode>_<corner>.lib` | timing model of each mode at slow, typical and fast, with supply pins and port limits |
 | `fdu_<corner>.spef` | parasitics at slow, typical and fast |
 
@@ -148,6 +216,8 @@ release 1.2 (runs 014 to 018): the power breakdown, the clock buffer sizing, and
 under the power goal of 57.0 mW with every other target held.
 
 Open and known:
+
+- Release 1.3 is in work and not released; what is open for it is listed in its section above.
 
 - In a clean clone, sign-off's `lock` check is not applicable, since the specification's own copy
   of the limits is not beside a clone; it passes when run alone in the project's checkout.
@@ -213,7 +283,7 @@ its testbench's own checks, and the flow through placement with the floorplan ch
 | `make gds` | the routed block, its final database, netlist, SPEF and GDS |
 | `make handoff` | the base revision's hand-off views in `build/handoff/base`: GDS, LEF, netlists, SDC for each mode, Liberty for each mode and corner, SPEF for each corner; with `REVISION=eco`, the ECO revision's in `build/handoff/eco` |
 | `make handoff-check` | checks that the hand-off views agree in ports, outline, clocks, arcs, supplies, limits and antenna figures, and times each model against the block; `make handoff-check-selftest` shows it failing on damaged copies |
-| `make handoff-trial` | the LEF and the `func` slow model in a trial top, with the block as a macro; `make handoff-trial-fault` shows it failing on a model with plain supply pins |
+| `make handoff-trial` | the LEF and the slow model of `func` and of `func133` in a trial top, with the block as a macro; `make handoff-trial-fault` shows it failing on a model with plain supply pins |
 | `make spares` | the base's spare islands, placed after global placement |
 | `make check-spares` | checks each island's mix, ties, `dont_touch`, spare flops (register-tree leaf, core reset, scan chain) and reach; `make check-spares-selftest` shows it failing on damaged copies |
 | `make power-breakdown` | sign-off's power run of the revision by unit and class, with clock buffers, idle flops, SRAM enables and drive strengths, in `reports/power_breakdown.txt`; `make power-breakdown-selftest` shows it failing on a power table that lost a row |
@@ -241,7 +311,7 @@ Each flow stage reruns only when the content of its inputs changes. `THREADS` se
 | `tests/cases/` | generated bench stimulus, expected results, the first release's trace and the ECO's trace |
 | `eco/` | the ECO revision's RTL and testbench patches and its make targets |
 | `designs/` | the ECO revision's design description for sign-off |
-| `constraints/` | SDC for `func` and `shift` |
+| `constraints/` | SDC for `func`, `func133` and `shift`, and the flow's own |
 | `flow/` | OpenROAD and Yosys stages |
 | `scripts/` | floorplan, clock, scan-chain, spare, hand-off, layer XOR, view and DRC marker checks, the hand-off's model and antenna scripts, the power breakdown and estimate, and the phase, DRC rule table and sign-off record generators |
 | `signoff/` | sign-off configuration, the specification's limits and the open items |
