@@ -217,3 +217,12 @@ runs.
      - 0
      - 0
      - 0.925
+   * - 023
+     - 602d4f4
+     - metal-only ECO on run 022's base, whole sign-off: all but slack (func133 -0.022 ns) and record; frozen PASS
+     - +0.811
+     - 0
+     - +0.015 (fast)
+     - 0
+     - 0
+     - 0.925

@@ -69,8 +69,10 @@ The best base so far is run 022's working build (flow of commit 602d4f4, same de
   1.2 (goal 57.0 mW); clock 12.99 mW, sequential 19.66, combinational 13.54, SRAMs 7.70.
 - `make check-clocks`: `core_clk` skew 0.538 ns and insertion 2.297 ns at slow (limits 0.6 and
   2.7 ns); `out_clk` 0.048 and 0.657 ns.
-- The ECO revision on that base (run 023) keeps the weight SRAMs' enable and address paths at
-  +0.712 ns in `func133` (+2.01 ns in the base), so the 6.0 ns bound did its job.
+- The ECO revision on that base (run 023): `SIGNOFF FAIL fdu_eco: 29 passed; failed: slack,
+  record`, for the same two reasons, with `frozen` passed (35 spares, no cell added or moved) and
+  53.89 mW. Its paths through the spare gates into the weight SRAMs' enables and addresses keep
+  +0.712 ns in `func133` (+2.01 ns in the base), so the flow's 6.0 ns bound kept room for them.
 - The 20 worst paths of run 022 are in `runs/022-worst-paths.txt`, its layout in
   `runs/022-layout.png`.
 
