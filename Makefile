@@ -168,7 +168,7 @@ $(FLOW_DIR)/11_eco.odb: $(FLOW_DIR)/stamps/eco.sha
 else
 # Clock sinks left on branch nets, moved to a leaf on the routed database
 $(FLOW_DIR)/stamps/eco.sha: $(FLOW_DIR)/10_route.odb FORCE
-	@$(STAMP) $@ flow/clock_eco.tcl $(FLOW_DIR)/10_route.odb $(OPEN) -t "$(ROUTE_THREADS)"
+	@$(STAMP) $@ flow/clock_eco.tcl flow/clock_skew.tcl flow/clock_skew_routed.tcl $(FLOW_DIR)/10_route.odb $(OPEN) -t "$(ROUTE_THREADS)"
 $(FLOW_DIR)/11_eco.odb: $(FLOW_DIR)/stamps/eco.sha
 	$(call run,eco,$(ROUTED) INPUT_DB=$(FLOW_DIR)/10_route.odb $(OPENROAD) flow/clock_eco.tcl)
 endif

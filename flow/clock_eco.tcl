@@ -137,6 +137,52 @@ if {[llength $moved] > 0} {
     check_antennas -report_file $::env(FLOW_DIR)/reports/antenna_eco.txt
 }
 
+# Capture leaves on the routed wires. The tree stage judged them on
+# placement parasitics, which read the clock nets near the corner-turn
+# banks about 0.3 ns late, so it stopped some a stage or two short. With
+# the routed parasitics read, each capture leaf whose read paths lack the
+# margin gets its stages ahead of the leaf buffer, within the clock's
+# latest register arrival; the new buffers are legalized with every other
+# cell locked, and the clock nets they split are routed again.
+source flow/clock_skew.tcl
+source flow/clock_skew_routed.tcl
+define_process_corner -ext_model_index 0 nominal
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $::env(FLOW_DIR)/leaves_eco.spef
+read_spef $::env(FLOW_DIR)/leaves_eco.spef
+file delete $::env(FLOW_DIR)/leaves_eco.spef
+remove_fillers
+global_route -start_incremental
+set stages [delay_capture_leaves_routed core_clk $clock_skew_margin [lindex $clock_buffers 0] $clock_skew_stages $clock_skew_stage_delay]
+if {[llength $stages] > 0} {
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[lsearch -exact $stages $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    foreach inst $stages {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getWire] ne "NULL" && ![$net isSpecial]} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+    }
+}
+global_route -end_incremental
+if {[llength $stages] > 0} {
+    detailed_route -droute_end_iter $route_iterations -output_drc $::env(FLOW_DIR)/reports/eco_drc.rpt -verbose 1
+}
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
 # Hold on the routed wires: extract them and time the fast corner, where
 # sign-off's reduced capacitance makes the shortest paths shorter still.
 # Each endpoint under the margin gets a delay cell at its pin, placed
@@ -148,9 +194,11 @@ set hold_eco_margin 0.03
 # gets no delay cell: the cell adds about 0.35 ns there, and the period is
 # 7.5 ns. Such an endpoint is reported and left to sign-off.
 set hold_eco_setup_reserve 0.5
-define_process_corner -ext_model_index 0 nominal
 for {set round 0} {$round < 2} {incr round} {
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $::env(FLOW_DIR)/hold_eco.spef
+    read_spef $::env(FLOW_DIR)/hold_eco.spef
+    file delete $::env(FLOW_DIR)/hold_eco.spef
     set paths [find_timing_paths -path_delay min -corner fast -group_path_count 200 -endpoint_path_count 1 \
         -slack_max $hold_eco_margin -sort_by_slack]
     if {[llength $paths] == 0} {
