@@ -493,15 +493,20 @@ Four builds decided the measures (runs 020 to 022):
      - every path group judged, budget 0.47 ns, setup repair on the routed wires
      - -0.012
      - 0.538
+   * - 024
+     - as 022, and the capture-leaf stages again on the routed database
+     - +0.098
+     - 0.539
 
-The 133 MHz grade is therefore not met in release 1.3: ``u_ct_bank0``'s read paths miss 7.5 ns by
-up to 0.012 ns on the flow's parasitics, which is a period of about 7.52 ns, and the item stands in
-``signoff/pending`` for both revisions. Every other path in ``func133``, and ``func`` and ``shift``,
-meet their periods. What limits the grade is where the corner-turn SRAM and its capture registers
+After run 022, ``u_ct_bank0``'s read paths still missed 7.5 ns by 0.012 ns on the flow's parasitics
+(0.022 ns in sign-off). What limited them was where the corner-turn SRAM and its capture registers
 are clocked: the tree stage judges the capture leaves on placement parasitics, which read the clock
 nets near the corner-turn banks about 0.3 ns late, so it stopped those leaves after one stage, while
-the routed skew of 0.538 ns leaves room for more. The next measure is to put the capture-leaf stages
-on the routed database. A change of RTL is not needed for it: each read path holds one gate.
+the routed skew of 0.538 ns left room. Run 024 therefore puts the capture-leaf stages again on the
+routed database, in the clock ECO stage (``flow/clock_skew_routed.tcl``): one stage ahead of each of
+36 capture leaves, each within the latest register arrival. Sign-off's timing then passes in every
+mode: ``func133`` setup +0.058 ns at slow, hold +0.026 ns at fast. A change of RTL was not needed:
+each read path holds one gate.
 
 Two faults that the runs found are fixed in the flow. The final stage now fails on a net that
 extraction reads as partly unrouted, which a spare's tie net was in runs 021 and 022 (a patch that

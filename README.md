@@ -4,7 +4,8 @@ Kildare-FDU is the delay, beamforming and fringe-stopping block of a radio-teles
 It takes 32 elements of a phased-array feed over 64 channels, corrects each element's delay as a
 phase per channel, forms 16 partial beams with eight complex multiply-accumulate lanes, and removes
 each beam's fringe rotation. It is one flat block, `fdu`, in IHP SG13G2 at 120 MHz, with nine SRAMs. A 133 MHz speed grade
-(mode `func133`, `core_clk` at 7.5 ns) is in work for release 1.3 and is not met yet.
+(mode `func133`, `core_clk` at 7.5 ns) is in work for release 1.3: its timing passes in the working
+build (run 024), and the release has not been made.
 The specification is [doc/plan.rst](doc/plan.rst) with [doc/interface.rst](doc/interface.rst).
 
 ![Placed fdu with its spare islands](runs/017-release.png)
@@ -18,9 +19,10 @@ run 017, and has the same bytes as the picture of run 015.
 ## Release 1.3, in work
 
 Release 1.3 is to sign off both revisions in a second functional mode, `func133`, with `core_clk` at
-7.5 ns (133 MHz), beside `func` at 8.333 ns for the 120 MHz part. It is **not released**: the grade
-misses by 0.022 ns in sign-off, `make release` has not run for it, and the kit's extra DRC rules have
-not run on its layouts. What has landed:
+7.5 ns (133 MHz), beside `func` at 8.333 ns for the 120 MHz part. It is **not released**. The grade
+now passes sign-off's timing in the working build of run 024 (commit 49f3520: `func133` setup
++0.058 ns at slow, hold +0.026 ns at fast), but that base's whole sign-off, its ECO revision,
+`make release` from a clean clone and the kit's extra DRC rules have not run. What has landed:
 
 - The limits with the mode `func133` (commit 6717853), its SDC, both revisions' sign-off
   configurations with `func` first, and every exception read again at 7.5 ns: the crossing bound is
@@ -38,30 +40,37 @@ not run on its layouts. What has landed:
   of capture leaves, within a skew budget; a 6.0 ns bound in the flow on the weight SRAMs' enables
   and addresses, which keeps room for the metal-only change; setup repair on the routed wires; and
   a final stage that fails on a net that extraction reads as partly unrouted and repairs a spare's
-  tie net so reached (runs 020 to 022).
+  tie net so reached (runs 020 to 022). Run 024 puts the capture-leaf stages again on the routed
+  database (`flow/clock_skew_routed.tcl`, in the clock ECO stage), where the tree stage's
+  placement estimate had stopped them short; that closed the last 0.022 ns.
 
-The best base so far is run 022's working build (flow of commit 602d4f4, same design files as
-49e8f83), and the figures below are its sign-off runs, not a release's:
+The table below is from run 022's working build (flow of commit 602d4f4), whose whole sign-off ran;
+run 024 changed only its clock ECO stage, and sign-off's timing of run 024 is given beside it. None
+of these is a release's:
 
-| Slack (ns), 5% derate, specified uncertainty | Mode | Corner | Release 1.2 (run 019) | Run 022 |
-|---|---|---|---|---|
-| setup | `func` | slow | +0.368 | +0.811 |
-| setup | `func` | typical | +2.370 | +2.519 |
-| setup | `func` | fast | +2.805 | +2.914 |
-| setup | `func133` | slow | **-0.465** | **-0.022** |
-| setup | `func133` | typical | +1.537 | +1.686 |
-| setup | `func133` | fast | +1.972 | +2.081 |
-| setup | `shift` | slow | +2.878 | +2.705 |
-| setup | `shift` | typical | +4.031 | +3.995 |
-| setup | `shift` | fast | +4.657 | +4.746 |
-| hold | `func`, `func133` | slow | +0.251 | +0.228 |
-| hold | `func`, `func133` | typical | +0.152 | +0.119 |
-| hold | `func`, `func133` | fast | +0.056 | +0.033 |
-| hold | `shift` | slow, typical, fast | +0.251, +0.152, +0.060 | +0.228, +0.119, +0.033 |
+| Slack (ns), 5% derate, specified uncertainty | Mode | Corner | Release 1.2 (run 019) | Run 022 | Run 024 |
+|---|---|---|---|---|---|
+| setup | `func` | slow | +0.368 | +0.811 | |
+| setup | `func` | typical | +2.370 | +2.519 | |
+| setup | `func` | fast | +2.805 | +2.914 | |
+| setup | `func133` | slow | **-0.465** | **-0.022** | **+0.058** |
+| setup | `func133` | typical | +1.537 | +1.686 | +1.684 |
+| setup | `func133` | fast | +1.972 | +2.081 | +2.079 |
+| setup | `shift` | slow | +2.878 | +2.705 | |
+| setup | `shift` | typical | +4.031 | +3.995 | |
+| setup | `shift` | fast | +4.657 | +4.746 | |
+| hold | `func`, `func133` | slow | +0.251 | +0.228 | +0.220 (`func133`) |
+| hold | `func`, `func133` | typical | +0.152 | +0.119 | +0.113 (`func133`) |
+| hold | `func`, `func133` | fast | +0.056 | +0.033 | +0.026 (`func133`) |
+| hold | `shift` | slow, typical, fast | +0.251, +0.152, +0.060 | +0.228, +0.119, +0.033 | |
+
+Run 024's sign-off timing passed every slack item in every mode and corner, and its timing checks
+(`signoff run --only timing`); the empty cells are in that run's report but were not copied here.
+`make check-clocks` on run 024: `core_clk` skew 0.539 ns, insertion 2.298 ns.
 
 - Run 022's base: `SIGNOFF FAIL fdu: 28 passed; failed: slack, record`. `slack` fails only on
-  `func133` at slow (9 endpoints of `u_ct_bank0`'s read paths, 0.096 ns in all), which stands in
-  [signoff/pending](signoff/pending) for both revisions; `record` fails because its figures are still
+  `func133` at slow (9 endpoints of `u_ct_bank0`'s read paths, 0.096 ns in all), which stood in
+  `signoff/pending` for both revisions until run 024; `record` fails because its figures are still
   release 1.2's. The other 28 checks passed, among them DRC, LVS, equivalence, the bench, coverage,
   mutants, the gate-level simulation, power, IR drop (0.076%), clocks (clock-pin slew 132 ps at
   typical), the port budgets, the crossings and the goals.
@@ -76,11 +85,14 @@ The best base so far is run 022's working build (flow of commit 602d4f4, same de
 - The 20 worst paths of run 022 are in `runs/022-worst-paths.txt`, its layout in
   `runs/022-layout.png`.
 
-What is open for release 1.3: the grade itself (`u_ct_bank0`'s read paths, by 0.022 ns; the next
-measure, stages ahead of the capture leaves on the routed database where the tree stage's estimate
-stopped them short, is in run 024), the record of sign-off figures, `make release` from a clean clone
-with `make compare-views` against a second build, `make drc-extra` on both new layouts, the view
-checksums, and the integration notes' figures for the new views. `.ci/run` passed on a fresh clone
+What is open for release 1.3: the whole sign-off of run 024's base and of its ECO revision (its
+timing alone has run), the record of sign-off figures, `make release` from a clean clone with
+`make compare-views` against a second build, `make drc-extra` on both new layouts (about 3.6 h each),
+the view checksums, the ECO's mask XOR, and the integration notes' figures for the new views. In
+run 024 the hold rounds of the clock ECO stage read extracted parasitics for the first time, and
+hold at fast fell to +0.026 ns; the whole sign-off will say whether any other hold margin moved. The
+clock ECO stage still routes a partly extracted net three times before the final stage repairs it,
+which costs about 10 minutes a build. `.ci/run` passed on a fresh clone
 of commit 1c50956 with an empty HOME (12 min 30 s); the flow changes since then are after placement,
 which the test command does not reach.
 
