@@ -1,4 +1,7 @@
-# Clock sink repair on the routed database
+# Changes to the base's routed database, each followed by routing of the
+# nets it touches: clock sinks off branch nets, capture-leaf stages for the
+# SRAM read paths, hold delay cells, setup repair, and routing again of
+# nets that extraction reads as partly unrouted
 source flow/open.tcl
 set block [ord::get_db_block]
 
@@ -183,8 +186,9 @@ filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
-# Hold on the routed wires: extract them and time the fast corner, where
-# sign-off's reduced capacitance makes the shortest paths shorter still.
+# Hold on the routed wires: extract them, read the parasitics, and time the
+# fast corner, where sign-off's reduced capacitance makes the shortest
+# paths shorter still.
 # Each endpoint under the margin gets a delay cell at its pin, placed
 # with every other cell locked, and its nets are routed again.
 set hold_cell_eco sg13g2_dlygate4sd1_1
@@ -333,7 +337,9 @@ if {$worst < $setup_eco_margin} {
 # Nets that extraction reads as partly unrouted: the router can reach a
 # pin through a patch or through another pin's shape, which extraction
 # does not follow, and sign-off then fails the net. Their wires are routed
-# again, up to three rounds; the final stage fails on any that is left.
+# again, up to three rounds. Routing again has given the same wires so
+# far; the final stage then moves such a spare input to another tie cell,
+# and fails on any net that is left.
 proc eco_partial_nets {} {
     set block [ord::get_db_block]
     extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
