@@ -111,7 +111,8 @@ Metal5 straps carry the supply over the rows and the SRAMs, whose Metal4 supply 
 Metal1 rails follow the rows. Signals stay on Metal1 to Metal5. The block's own static drop is at most
 3% on each rail at the sustained workload's power, and the chip's grid drop comes on top of it.
 On that workload, at the typical corner in ``func`` mode, the block draws 53.4 mW in either
-revision (runs 015 and 016). The power in ``func133`` will be given with the figures of release 1.3.
+revision (runs 015 and 016). Power is judged at 120 MHz in ``func`` only; the 133 MHz grade draws
+more in proportion to its clock, and no figure for it is given.
 
 Configuration after power-up
 ----------------------------
