@@ -93,8 +93,8 @@ run 024 the hold rounds of the clock ECO stage read extracted parasitics for the
 hold at fast fell to +0.026 ns; the whole sign-off will say whether any other hold margin moved. The
 clock ECO stage still routes a partly extracted net three times before the final stage repairs it,
 which costs about 10 minutes a build. `.ci/run` passed on a fresh clone
-of commit 1c50956 with an empty HOME (12 min 30 s); the flow changes since then are after placement,
-which the test command does not reach.
+of commit 3759e55 with an empty HOME (11 min 44 s); the later commits change comments and notes
+only.
 
 ## Release 1.2
 
