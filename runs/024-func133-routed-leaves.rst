@@ -46,5 +46,33 @@ loaded net whole.
 ``signoff run signoff/fdu.toml --only timing`` passed every timing check (parasitics, electrical,
 corners, constrained, clocks, exceptions, sdc) and every slack item but one, the pending row for
 ``func133`` setup, under which nothing failed any more: the row was removed from
-``signoff/pending``. The whole sign-off of this base, its ECO revision and the release run have not
-been made yet.
+``signoff/pending`` (commit 3759e55).
+
+The whole sign-off of this base then ran from the checkout at 3759e55::
+
+   SIGNOFF FAIL fdu (not signed off): 29 passed; failed: record;
+   not applicable: frozen, rebuilt, levels, faults
+
+Only ``record`` failed, because ``runs/signoff.csv`` still held release 1.2's figures;
+``scripts/record_figures.py`` then wrote this run's figures into it. Power on the sustained
+workload at 120 MHz is 54.03 mW (clock 13.15, sequential 19.66, combinational 13.52, SRAMs 7.70),
+against 53.88 mW in run 022 and the goal of 57.0 mW: the 36 capture-leaf buffers add 0.17 mW to the
+clock. IR drop 0.076%, 59,167 placed cells, 0.925 mm2 of cell area.
+
+.. list-table:: Sign-off slack of run 024's base (ns)
+   :header-rows: 1
+
+   * - Mode
+     - Setup slow / typical / fast
+     - Hold slow / typical / fast
+   * - ``func``
+     - +0.891 / +2.517 / +2.912
+     - +0.220 / +0.113 / +0.026
+   * - ``func133``
+     - +0.058 / +1.684 / +2.079
+     - +0.220 / +0.113 / +0.026
+   * - ``shift``
+     - +2.706 / +3.995 / +4.747
+     - +0.220 / +0.113 / +0.026
+
+The ECO revision on this base and the release run had not been made when this record was written.

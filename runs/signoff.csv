@@ -1,18 +1,18 @@
 name,figure,value
 fdu,bench_frame_cycles,4096
-fdu,cell_area_um2,923067
+fdu,cell_area_um2,924929
 fdu,core_area_um2,3.70939e+06
 fdu,die_area_um2,3.79579e+06
-fdu,excepted_endpoints,3980
-fdu,exceptions,10
-fdu,hold_slack_ns,0.055761
-fdu,max_delays_ns,14
+fdu,excepted_endpoints,4050
+fdu,exceptions,12
+fdu,hold_slack_ns,0.025702
+fdu,max_delays_ns,13
 fdu,period_ns,8.333
-fdu,power_mw,53.3641
-fdu,setup_slack_ns,0.367563
+fdu,power_mw,54.0307
+fdu,setup_slack_ns,0.057871
 fdu,synth_cells,77611
-fdu,timed_endpoints,29115
-fdu,wire_length_um,2.9052e+06
+fdu,timed_endpoints,43940
+fdu,wire_length_um,2.90131e+06
 fdu_eco,bench_frame_cycles,4096
 fdu_eco,cell_area_um2,923067
 fdu_eco,core_area_um2,3.70939e+06
