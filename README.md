@@ -19,10 +19,11 @@ run 017, and has the same bytes as the picture of run 015.
 ## Release 1.3, in work
 
 Release 1.3 is to sign off both revisions in a second functional mode, `func133`, with `core_clk` at
-7.5 ns (133 MHz), beside `func` at 8.333 ns for the 120 MHz part. It is **not released**. The grade
-now passes sign-off's timing in the working build of run 024 (commit 49f3520: `func133` setup
-+0.058 ns at slow, hold +0.026 ns at fast), but that base's whole sign-off, its ECO revision,
-`make release` from a clean clone and the kit's extra DRC rules have not run. What has landed:
+7.5 ns (133 MHz), beside `func` at 8.333 ns for the 120 MHz part. It is **not released**. In the
+working build of run 024 (flow of commit 49f3520) the base passes every sign-off check but the
+record, which was then rewritten: `func133` setup +0.058 ns at slow, hold +0.026 ns at fast, 54.03 mW
+at 120 MHz. Its ECO revision's sign-off, `make release` from a clean clone and the kit's extra DRC
+rules have not run. What has landed:
 
 - The limits with the mode `func133` (commit 6717853), its SDC, both revisions' sign-off
   configurations with `func` first, and every exception read again at 7.5 ns: the crossing bound is
@@ -44,29 +45,31 @@ now passes sign-off's timing in the working build of run 024 (commit 49f3520: `f
   database (`flow/clock_skew_routed.tcl`, in the clock ECO stage), where the tree stage's
   placement estimate had stopped them short; that closed the last 0.022 ns.
 
-The table below is from run 022's working build (flow of commit 602d4f4), whose whole sign-off ran;
-run 024 changed only its clock ECO stage, and sign-off's timing of run 024 is given beside it. None
-of these is a release's:
+The table below is from the sign-off runs of the working builds of runs 022 (flow of commit 602d4f4)
+and 024 (commit 49f3520, run from the checkout at 3759e55); run 024 changed only run 022's clock ECO
+stage. Neither is a release's:
 
 | Slack (ns), 5% derate, specified uncertainty | Mode | Corner | Release 1.2 (run 019) | Run 022 | Run 024 |
 |---|---|---|---|---|---|
-| setup | `func` | slow | +0.368 | +0.811 | |
-| setup | `func` | typical | +2.370 | +2.519 | |
-| setup | `func` | fast | +2.805 | +2.914 | |
+| setup | `func` | slow | +0.368 | +0.811 | +0.891 |
+| setup | `func` | typical | +2.370 | +2.519 | +2.517 |
+| setup | `func` | fast | +2.805 | +2.914 | +2.912 |
 | setup | `func133` | slow | **-0.465** | **-0.022** | **+0.058** |
 | setup | `func133` | typical | +1.537 | +1.686 | +1.684 |
 | setup | `func133` | fast | +1.972 | +2.081 | +2.079 |
-| setup | `shift` | slow | +2.878 | +2.705 | |
-| setup | `shift` | typical | +4.031 | +3.995 | |
-| setup | `shift` | fast | +4.657 | +4.746 | |
-| hold | `func`, `func133` | slow | +0.251 | +0.228 | +0.220 (`func133`) |
-| hold | `func`, `func133` | typical | +0.152 | +0.119 | +0.113 (`func133`) |
-| hold | `func`, `func133` | fast | +0.056 | +0.033 | +0.026 (`func133`) |
-| hold | `shift` | slow, typical, fast | +0.251, +0.152, +0.060 | +0.228, +0.119, +0.033 | |
+| setup | `shift` | slow | +2.878 | +2.705 | +2.706 |
+| setup | `shift` | typical | +4.031 | +3.995 | +3.995 |
+| setup | `shift` | fast | +4.657 | +4.746 | +4.747 |
+| hold | `func`, `func133` | slow | +0.251 | +0.228 | +0.220 |
+| hold | `func`, `func133` | typical | +0.152 | +0.119 | +0.113 |
+| hold | `func`, `func133` | fast | +0.056 | +0.033 | +0.026 |
+| hold | `shift` | slow, typical, fast | +0.251, +0.152, +0.060 | +0.228, +0.119, +0.033 | +0.220, +0.113, +0.026 |
 
-Run 024's sign-off timing passed every slack item in every mode and corner, and its timing checks
-(`signoff run --only timing`); the empty cells are in that run's report but were not copied here.
-`make check-clocks` on run 024: `core_clk` skew 0.539 ns, insertion 2.298 ns.
+- Run 024's base: `SIGNOFF FAIL fdu: 29 passed; failed: record`, before the record was rewritten
+  from that run. `make check-clocks`: `core_clk` skew 0.539 ns, insertion 2.298 ns at slow.
+  Power at 120 MHz, typical, `func`: 54.03 mW against 53.36 mW in release 1.2 (goal 57.0 mW); clock
+  13.15 mW, sequential 19.66, combinational 13.52, SRAMs 7.70. Clock-pin slew 132 ps at typical,
+  IR drop 0.076%.
 
 - Run 022's base: `SIGNOFF FAIL fdu: 28 passed; failed: slack, record`. `slack` fails only on
   `func133` at slow (9 endpoints of `u_ct_bank0`'s read paths, 0.096 ns in all), which stood in
@@ -85,12 +88,12 @@ Run 024's sign-off timing passed every slack item in every mode and corner, and 
 - The 20 worst paths of run 022 are in `runs/022-worst-paths.txt`, its layout in
   `runs/022-layout.png`.
 
-What is open for release 1.3: the whole sign-off of run 024's base and of its ECO revision (its
-timing alone has run), the record of sign-off figures, `make release` from a clean clone with
+What is open for release 1.3: the sign-off of the ECO revision on run 024's base and its row of the
+record, `make release` from a clean clone with
 `make compare-views` against a second build, `make drc-extra` on both new layouts (about 3.6 h each),
 the view checksums, the ECO's mask XOR, and the integration notes' figures for the new views. In
 run 024 the hold rounds of the clock ECO stage read extracted parasitics for the first time, and
-hold at fast fell to +0.026 ns; the whole sign-off will say whether any other hold margin moved. The
+hold at fast fell to +0.026 ns, which sign-off passed. The
 clock ECO stage still routes a partly extracted net three times before the final stage repairs it,
 which costs about 10 minutes a build. `.ci/run` passed on a fresh clone
 of commit 3759e55 with an empty HOME (11 min 44 s); the later commits change comments and notes
