@@ -228,10 +228,10 @@ runs.
      - 0.925
    * - 024
      - 49f3520
-     - capture-leaf stages on run 022's routed base: func133 +0.098 ns (own timer), sign-off timing PASS (+0.058 ns); whole sign-off not run
+     - capture-leaf stages on run 022's routed base: func133 +0.098 ns (own timer); whole sign-off of the base: all 29 but the record (+0.058 ns, 54.03 mW)
      - +0.931
      - 0
      - +0.026 (fast)
      - 0
-     - not run
+     - 0
      - 0.925
