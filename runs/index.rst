@@ -235,3 +235,12 @@ runs.
      - 0
      - 0
      - 0.925
+   * - 025
+     - 3759e55
+     - metal-only ECO on run 024's base, whole sign-off: all 30 but the record; layer XOR (PASS); hold at fast +0.0006 ns
+     - +0.891
+     - 0
+     - +0.0006 (fast)
+     - 0
+     - 0
+     - 0.925

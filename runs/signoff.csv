@@ -14,16 +14,16 @@ fdu,synth_cells,77611
 fdu,timed_endpoints,43940
 fdu,wire_length_um,2.90131e+06
 fdu_eco,bench_frame_cycles,4096
-fdu_eco,cell_area_um2,923067
+fdu_eco,cell_area_um2,924929
 fdu_eco,core_area_um2,3.70939e+06
 fdu_eco,die_area_um2,3.79579e+06
-fdu_eco,excepted_endpoints,3980
-fdu_eco,exceptions,10
-fdu_eco,hold_slack_ns,0.055776
-fdu_eco,max_delays_ns,14
+fdu_eco,excepted_endpoints,4050
+fdu_eco,exceptions,12
+fdu_eco,hold_slack_ns,0.000644
+fdu_eco,max_delays_ns,13
 fdu_eco,period_ns,8.333
-fdu_eco,power_mw,53.3712
-fdu_eco,setup_slack_ns,0.367538
+fdu_eco,power_mw,54.0363
+fdu_eco,setup_slack_ns,0.05787
 fdu_eco,synth_cells,77433
-fdu_eco,timed_endpoints,29117
-fdu_eco,wire_length_um,2.91186e+06
+fdu_eco,timed_endpoints,43943
+fdu_eco,wire_length_um,2.90801e+06
