@@ -22,8 +22,8 @@ Release 1.3 is to sign off both revisions in a second functional mode, `func133`
 7.5 ns (133 MHz), beside `func` at 8.333 ns for the 120 MHz part. It is **not released**. In the
 working build of run 024 (flow of commit 49f3520) the base passes every sign-off check but the
 record, which was then rewritten: `func133` setup +0.058 ns at slow, hold +0.026 ns at fast, 54.03 mW
-at 120 MHz. Its ECO revision's sign-off, `make release` from a clean clone and the kit's extra DRC
-rules have not run. What has landed:
+at 120 MHz. Its ECO revision (run 025) passes every check but the record too, with `eco-xor` passed.
+`make release` from a clean clone and the kit's extra DRC rules have not run. What has landed:
 
 - The limits with the mode `func133` (commit 6717853), its SDC, both revisions' sign-off
   configurations with `func` first, and every exception read again at 7.5 ns: the crossing bound is
@@ -88,8 +88,13 @@ stage. Neither is a release's:
 - The 20 worst paths of run 022 are in `runs/022-worst-paths.txt`, its layout in
   `runs/022-layout.png`.
 
-What is open for release 1.3: the sign-off of the ECO revision on run 024's base and its row of the
-record, `make release` from a clean clone with
+- Run 025, the ECO revision on run 024's base: `SIGNOFF FAIL fdu_eco: 30 passed; failed: record`,
+  before the record was rewritten with both revisions' figures; `frozen` passed (35 spares, no cell
+  added or moved), 54.04 mW, `make eco-xor` passed with nine metal and via layers. Its hold at fast
+  is only +0.0006 ns, on a path through two spares into the FIFO SRAM's write data; the ECO script
+  does not time hold.
+
+What is open for release 1.3: `make release` from a clean clone with
 `make compare-views` against a second build, `make drc-extra` on both new layouts (about 3.6 h each),
 the view checksums, the ECO's mask XOR, and the integration notes' figures for the new views. In
 run 024 the hold rounds of the clock ECO stage read extracted parasitics for the first time, and
