@@ -244,3 +244,12 @@ runs.
      - 0
      - 0
      - 0.925
+   * - 026
+     - 3759e55
+     - hand-off views of runs 024 and 025 with their checks, self-tests and trial (PASS, both revisions); working build, not a release
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
