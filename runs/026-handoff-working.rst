@@ -11,7 +11,7 @@ of ``func`` and of ``func133``; ``handoff-trial-fault`` failed on the raw model,
 
 The checksums are in ``026-handoff-sums.txt``. They are the working build's, for a later
 ``make compare-views`` against a release build; they are not a release's. Unlike release 1.2, the
-two revisions' resolved SDC files differ, while their LEF is the same: the constraints count the
-port budgets from the mean clock arrival at the registers, and the arrivals moved by a few
-picoseconds with the ECO's routing. The integration notes' accuracy figures still come from run 009
+two revisions' resolved SDC files differ, while their LEF is the same. The difference was not read;
+the constraints count the port budgets from the mean clock arrival at the registers, which the ECO's
+routing may move. The integration notes' accuracy figures still come from run 009
 and were not updated from this run.
