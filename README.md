@@ -95,14 +95,15 @@ stage. Neither is a release's:
   does not time hold.
 
 What is open for release 1.3: `make release` from a clean clone with
-`make compare-views` against a second build, `make drc-extra` on both new layouts (about 3.6 h each),
-the view checksums, the ECO's mask XOR, and the integration notes' figures for the new views. In
+`make compare-views` against a second build (the working build's view checksums are in run 026),
+`make drc-extra` on both new layouts (about 3.6 h each), the release's view checksums, and the
+integration notes' accuracy figures for the new views, which still come from run 009. In
 run 024 the hold rounds of the clock ECO stage read extracted parasitics for the first time, and
 hold at fast fell to +0.026 ns, which sign-off passed. The
 clock ECO stage still routes a partly extracted net three times before the final stage repairs it,
 which costs about 10 minutes a build. `.ci/run` passed on a fresh clone
-of commit 3759e55 with an empty HOME (11 min 44 s); the later commits change comments and notes
-only.
+of commit 3759e55 with an empty HOME (11 min 44 s); the later commits change comments, records and
+notes only.
 
 ## Release 1.2
 
