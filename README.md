@@ -65,34 +65,34 @@ stage. Neither is a release's:
 | hold | `func`, `func133` | fast | +0.056 | +0.033 | +0.026 |
 | hold | `shift` | slow, typical, fast | +0.251, +0.152, +0.060 | +0.228, +0.119, +0.033 | +0.220, +0.113, +0.026 |
 
-- Run 024's base: `SIGNOFF FAIL fdu: 29 passed; failed: record`, before the record was rewritten
-  from that run. `make check-clocks`: `core_clk` skew 0.539 ns, insertion 2.298 ns at slow.
-  Power at 120 MHz, typical, `func`: 54.03 mW against 53.36 mW in release 1.2 (goal 57.0 mW); clock
-  13.15 mW, sequential 19.66, combinational 13.52, SRAMs 7.70. Clock-pin slew 132 ps at typical,
-  IR drop 0.076%.
+The current base and its ECO revision (runs 024 and 025, working build):
 
-- Run 022's base: `SIGNOFF FAIL fdu: 28 passed; failed: slack, record`. `slack` fails only on
-  `func133` at slow (9 endpoints of `u_ct_bank0`'s read paths, 0.096 ns in all), which stood in
-  `signoff/pending` for both revisions until run 024; `record` fails because its figures are still
-  release 1.2's. The other 28 checks passed, among them DRC, LVS, equivalence, the bench, coverage,
-  mutants, the gate-level simulation, power, IR drop (0.076%), clocks (clock-pin slew 132 ps at
-  typical), the port budgets, the crossings and the goals.
-- Power on the sustained workload at 120 MHz, typical, `func`: 53.88 mW against 53.36 mW in release
-  1.2 (goal 57.0 mW); clock 12.99 mW, sequential 19.66, combinational 13.54, SRAMs 7.70.
-- `make check-clocks`: `core_clk` skew 0.538 ns and insertion 2.297 ns at slow (limits 0.6 and
-  2.7 ns); `out_clk` 0.048 and 0.657 ns.
-- The ECO revision on that base (run 023): `SIGNOFF FAIL fdu_eco: 29 passed; failed: slack,
-  record`, for the same two reasons, with `frozen` passed (35 spares, no cell added or moved) and
-  53.89 mW. Its paths through the spare gates into the weight SRAMs' enables and addresses keep
-  +0.712 ns in `func133` (+2.01 ns in the base), so the flow's 6.0 ns bound kept room for them.
-- The 20 worst paths of run 022 are in `runs/022-worst-paths.txt`, its layout in
-  `runs/022-layout.png`.
+- Base: `SIGNOFF FAIL fdu: 29 passed; failed: record`, and the ECO revision: `SIGNOFF FAIL fdu_eco:
+  30 passed; failed: record`, each before the record (`runs/signoff.csv`) was rewritten from these
+  two runs. Every other check passed, among them DRC, LVS, equivalence, the bench, coverage,
+  mutants, the gate-level simulation, power, IR drop, clocks, the port budgets, the crossings, the
+  goals and, for the ECO revision, `frozen` (35 spares, no cell added or moved).
+- Power on the sustained workload at 120 MHz, typical, `func`: 54.03 mW (base) and 54.04 mW (ECO)
+  against 53.36 mW in release 1.2 and the goal of 57.0 mW; the base's clock 13.15 mW, sequential
+  19.66, combinational 13.52, SRAMs 7.70.
+- `make check-clocks`: `core_clk` skew 0.539 ns and insertion 2.298 ns at slow (limits 0.6 and
+  2.7 ns); clock-pin slew 132 ps at typical (limit 150 ps); IR drop 0.076%.
+- `make eco-xor`: PASS, nine metal and via layers differ, no base layer.
+- The ECO revision's hold at fast is only +0.0006 ns, on a path through two spares into the FIFO
+  SRAM's write data; the ECO script does not time hold. Its paths through the spare gates into the
+  weight SRAMs' enables and addresses keep their room at 7.5 ns (+0.712 ns on run 022's base, run
+  023), which the flow's 6.0 ns bound on those paths reserves.
+- Hand-off views of both revisions (run 026): `handoff-check`, its self-tests and the trial top in
+  `func` and `func133` pass.
 
-- Run 025, the ECO revision on run 024's base: `SIGNOFF FAIL fdu_eco: 30 passed; failed: record`,
-  before the record was rewritten with both revisions' figures; `frozen` passed (35 spares, no cell
-  added or moved), 54.04 mW, `make eco-xor` passed with nine metal and via layers. Its hold at fast
-  is only +0.0006 ns, on a path through two spares into the FIFO SRAM's write data; the ECO script
-  does not time hold.
+Run 022's base missed `func133` by 0.022 ns (9 endpoints of `u_ct_bank0`'s read paths), which stood
+in `signoff/pending` for both revisions until run 024; its other 28 checks passed. The 20 worst
+paths of runs 019 and 022 are in `runs/019-worst-paths.txt` and `runs/022-worst-paths.txt`, and run
+022's layout in `runs/022-layout.png`; run 024 changed only its clock ECO stage.
+
+To rebuild an earlier release, clone the repository, check out its commit and run `make release`:
+release 1.2 is commit aabf45d, release 1.1 commit 7f94f64 and release 1.0 commit f3f1dc7. Release
+1.2's view checksums are below; those of 1.1 and 1.0 are in the README at commit c84d734.
 
 What is open for release 1.3: `make release` from a clean clone with
 `make compare-views` against a second build (the working build's view checksums are in run 026),
