@@ -75,4 +75,47 @@ clock. IR drop 0.076%, 59,167 placed cells, 0.925 mm2 of cell area.
      - +2.706 / +3.995 / +4.747
      - +0.220 / +0.113 / +0.026
 
-The ECO revision on this base and the release run had not been made when this record was written.
+Worst paths
+-----------
+
+Afterwards (session of run 027), ``scripts/path_groups.tcl`` ran on this base's final database with
+the flow's extracted parasitics, ``func133`` at slow, taking every endpoint up to +0.3 ns. No
+endpoint fails. The 331 endpoints under +0.3 ns are all SRAM read paths, in eight groups:
+
+.. list-table:: Endpoints under +0.3 ns, ``func133`` at slow, the project's timer
+   :header-rows: 1
+
+   * - Group (SRAM output to register)
+     - Endpoints
+     - Worst (ns)
+   * - ``u_corner_turn.u_ct_bank1``
+     - 32
+     - +0.098
+   * - ``u_weight_store.u_wt_ram3``
+     - 64
+     - +0.103
+   * - ``u_corner_turn.u_ct_bank0``
+     - 32
+     - +0.140
+   * - ``u_weight_store.u_wt_ram0``
+     - 64
+     - +0.172
+   * - ``u_weight_store.u_wt_ram1``
+     - 64
+     - +0.194
+   * - ``u_corner_turn.u_ct_bank2``
+     - 13
+     - +0.194
+   * - ``u_corner_turn.u_ct_bank3``
+     - 19
+     - +0.210
+   * - ``u_weight_store.u_wt_ram2``
+     - 43
+     - +0.228
+
+The 20 worst paths are in ``024-worst-paths.txt``. Each is an SRAM read taking 6.73 to 6.77 ns
+of access time at slow, into its capture register through at most one ``sg13g2_mux2_1``, with
+the SRAM clocked at 1.89 to 1.90 ns and the capture register at 1.97 to 1.98 ns. What binds the
+grade is the SRAMs' access time; the logic after it is 0.16 ns.
+
+The ECO revision on this base is run 025, and the release from a clean clone is run 027.
