@@ -110,8 +110,8 @@ The chip connects them from horizontal TopMetal2, which the block leaves free. I
 Metal5 straps carry the supply over the rows and the SRAMs, whose Metal4 supply pins they cross, and
 Metal1 rails follow the rows. Signals stay on Metal1 to Metal5. The block's own static drop is at most
 3% on each rail at the sustained workload's power, and the chip's grid drop comes on top of it.
-On that workload, at the typical corner in ``func`` mode, the block draws 53.4 mW in either
-revision (runs 015 and 016). Power is judged at 120 MHz in ``func`` only; the 133 MHz grade draws
+On that workload, at the typical corner in ``func`` mode, the block draws 54.0 mW in either
+revision (release 1.3, runs 024, 025 and 027). Power is judged at 120 MHz in ``func`` only; the 133 MHz grade draws
 more in proportion to its clock, and no figure for it is given.
 
 Configuration after power-up
@@ -127,7 +127,7 @@ Revisions and masks
 The base and the ECO revision share every front-end layer. The ECO is a metal-only change on the
 base's spare cells, so you can send the base to masks first and take the ECO later on new metal
 and via masks alone. A KLayout XOR of the ECO's GDS against the base's, layer by layer
-(``make eco-xor`` on the GDS of runs 016 and 017), finds these mask layers different:
+(``make eco-xor`` on the GDS of runs 025 and 027), finds these mask layers different:
 
 .. list-table::
    :header-rows: 1
@@ -146,7 +146,7 @@ chip's own views need no change beyond the new models and netlist.
 
 The base keeps 99 islands of spare cells for later changes: NAND, NOR, AOI, OAI, XOR, XNOR,
 multiplexer, inverter and buffer cells, a delay cell, a scan flop on the core reset and two antenna
-diodes in each. The ECO uses 37 of their 2,376 cells. ``make check-spares`` lists each island's
+diodes in each. The ECO of release 1.3 uses 35 of their 2,376 cells. ``make check-spares`` lists each island's
 place, and the plan's Spare cells section says how a change connects them.
 
 Hand-off views
@@ -157,9 +157,9 @@ to ``build/handoff/base`` from the final database, DEF and GDS that ``make gds``
 ``make handoff REVISION=eco`` writes the ECO revision's views to ``build/handoff/eco`` from the
 ECO's final files, which have the same names. A view is rebuilt
 only when the content of its inputs changes, and building the views never starts a flow stage.
-Release 1.3 adds the ``func133`` constraints and models to each revision. Its figures, for these
-views and for the checks below, will be given with its release run. The figures on this page are
-from earlier releases.
+Release 1.3 adds the ``func133`` constraints and models to each revision, 19 views in all. The
+figures for these views and for the checks below are from release 1.3's views, as run 027 built
+them from a clean clone; the working build's views of run 026 have the same bytes.
 
 .. list-table::
    :header-rows: 1
@@ -325,19 +325,20 @@ revisions.
      - Output ``max_capacitance``
    * - slow
      - 2.507 ns
-     - 0.259 to 0.299 pF
+     - 0.2614 to 0.2988 pF
    * - typical
      - 2.507 ns
-     - 0.263 to 0.299 pF
+     - 0.2655 to 0.2989 pF
    * - fast
      - 2.507 ns
-     - 0.267 to 0.299 pF
+     - 0.2696 to 0.2990 pF
 
 The arcs carry no on-chip variation. The block's own sign-off holds every port to its budget in the
 Port timing section with a 5% derate, so a chip that meets those budgets needs no further margin
 for the block's share. A chip timed against the model alone does not see that share. Under the
-derate the block has up to 202 ps less slack at its ports than the model shows at the slow corner
-(see Accuracy of the timing models), so you must either hold the port budgets or add that margin.
+derate the block has up to 194 ps less slack at its ports than the model shows at the slow corner
+in ``func`` and ``func133``, and 377 ps at ``core_rst_n`` in ``shift`` (see Accuracy of the timing
+models), so you must either hold the port budgets or add that margin.
 The chip's own derate and clock uncertainty apply to the model as to any cell.
 
 ``make handoff-check``, with ``REVISION=eco`` for the ECO revision, checks that the views agree
@@ -377,7 +378,7 @@ the constraints time the resets by a maximum delay from the port alone.
 The trial's clocks are ideal at the top. Without the reference pins every port delay then counts
 from the clock edge at the port, about one insertion delay (2.2 ns for ``core_clk`` at the slow
 corner) earlier than the block's port budgets assume. The trial therefore shows hold misses at the
-inputs (worst -1.408 ns at slow in ``func``) and setup slack that is larger by the same amount. In
+inputs (worst -1.408 ns at slow in ``func``, read on the views of release 1.2 and not read again since) and setup slack that is larger by the same amount. In
 the chip you must balance your clock tree so that the registers that launch into the block and
 capture from it see the block's insertion delay, which the model gives as ``max_clock_tree_path``
 and ``min_clock_tree_path``. The port figures are then those that the block was signed off with.
@@ -427,13 +428,15 @@ The comparison is made under three conditions. The check passes or fails on the 
 The tolerance is 5 ps for every port figure and every insertion delay under the model conditions.
 The setup and hold arcs are single values and match to the report's rounding. The
 clock-to-output tables are read between their load points at 1 fF and 23.4 fF, where their curvature
-bounds the error of a linear reading to 1.7 ps on every table of both revisions, and the model lumps
+bounded the error of a linear reading to 1.7 ps on every table of both revisions of release
+1.0 (run 009; not measured again since), and the model lumps
 the output wire that the block times as a resistive network, which moves a few picoseconds more.
 
 The worst differences, model minus block in ps with the port, are below. A positive figure means
 that the model shows more slack than the block. The figures come from ``make handoff-check`` and
-``make handoff-check REVISION=eco`` on the views that run 009 built from commit f3f1dc7, release 1.0,
-which had no ``func133`` mode.
+``make handoff-check REVISION=eco`` on release 1.3's views (run 027, commit 6a35088), which list
+them in ``accuracy/summary.txt``. The ``func`` and ``func133`` rows are the same, since their
+models carry the same arcs and the port delays are the same in ns.
 
 .. list-table::
    :header-rows: 1
@@ -447,97 +450,137 @@ which had no ``func133`` mode.
    * - base
      - ``func``
      - slow
-     - +1.4 (``beam_data[10]``, clock-to-output max)
-     - +41.3 (``out_rst_n``, setup)
-     - +180.4 (``elem_data[4]``, setup)
+     - +1.3 (``beam_data[24]``, clock-to-output max)
+     - +41.5 (``core_rst_n``, setup)
+     - +194.2 (``beam_ready``, setup)
    * - base
      - ``func``
      - typical
-     - +1.5 (``beam_data[10]``, clock-to-output max)
-     - +24.2 (``out_rst_n``, setup)
-     - +118.0 (``elem_data[4]``, setup)
+     - +1.4 (``beam_data[19]``, clock-to-output max)
+     - +24.6 (``core_rst_n``, setup)
+     - +118.6 (``beam_ready``, setup)
    * - base
      - ``func``
      - fast
-     - +1.4 (``beam_data[16]``, clock-to-output max)
-     - +11.7 (``out_rst_n``, setup)
-     - +83.1 (``elem_data[4]``, setup)
+     - +1.4 (``beam_data[19]``, clock-to-output max)
+     - +12.2 (``core_rst_n``, setup)
+     - +81.4 (``elem_valid``, setup)
+   * - base
+     - ``func133``
+     - slow
+     - +1.3 (``beam_data[24]``, clock-to-output max)
+     - +41.5 (``core_rst_n``, setup)
+     - +194.2 (``beam_ready``, setup)
+   * - base
+     - ``func133``
+     - typical
+     - +1.4 (``beam_data[19]``, clock-to-output max)
+     - +24.6 (``core_rst_n``, setup)
+     - +118.6 (``beam_ready``, setup)
+   * - base
+     - ``func133``
+     - fast
+     - +1.4 (``beam_data[19]``, clock-to-output max)
+     - +12.2 (``core_rst_n``, setup)
+     - +81.4 (``elem_valid``, setup)
    * - base
      - ``shift``
      - slow
-     - +1.4 (``beam_data[10]``, clock-to-output max)
-     - +41.3 (``out_rst_n``, setup)
-     - +201.5 (``core_rst_n``, setup)
+     - +1.3 (``beam_data[24]``, clock-to-output max)
+     - +39.1 (``core_rst_n``, setup)
+     - +376.9 (``core_rst_n``, setup)
    * - base
      - ``shift``
      - typical
-     - +1.5 (``beam_data[10]``, clock-to-output max)
-     - +24.2 (``out_rst_n``, setup)
-     - +125.4 (``core_rst_n``, setup)
+     - +1.4 (``beam_data[19]``, clock-to-output max)
+     - +25.9 (``core_rst_n``, setup)
+     - +235.9 (``core_rst_n``, setup)
    * - base
      - ``shift``
      - fast
-     - +1.4 (``beam_data[10]``, clock-to-output max)
-     - +11.7 (``out_rst_n``, setup)
-     - +83.1 (``elem_data[4]``, setup)
+     - +1.4 (``beam_data[19]``, clock-to-output max)
+     - +14.6 (``core_rst_n``, setup)
+     - +151.8 (``core_rst_n``, setup)
    * - eco
      - ``func``
      - slow
-     - +1.4 (``beam_data[10]``, clock-to-output max)
-     - +41.2 (``out_rst_n``, setup)
-     - +180.4 (``elem_data[4]``, setup)
+     - +1.3 (``beam_data[24]``, clock-to-output max)
+     - +41.5 (``core_rst_n``, setup)
+     - +194.0 (``beam_ready``, setup)
    * - eco
      - ``func``
      - typical
-     - +1.5 (``beam_data[10]``, clock-to-output max)
-     - +24.2 (``out_rst_n``, setup)
-     - +118.0 (``elem_data[4]``, setup)
+     - +1.4 (``beam_data[19]``, clock-to-output max)
+     - +24.6 (``core_rst_n``, setup)
+     - +118.5 (``beam_ready``, setup)
    * - eco
      - ``func``
      - fast
-     - +1.4 (``beam_data[16]``, clock-to-output max)
-     - +11.7 (``out_rst_n``, setup)
-     - +83.2 (``elem_data[4]``, setup)
+     - +1.4 (``beam_data[19]``, clock-to-output max)
+     - +12.2 (``core_rst_n``, setup)
+     - +81.4 (``elem_valid``, setup)
+   * - eco
+     - ``func133``
+     - slow
+     - +1.3 (``beam_data[24]``, clock-to-output max)
+     - +41.5 (``core_rst_n``, setup)
+     - +194.0 (``beam_ready``, setup)
+   * - eco
+     - ``func133``
+     - typical
+     - +1.4 (``beam_data[19]``, clock-to-output max)
+     - +24.6 (``core_rst_n``, setup)
+     - +118.5 (``beam_ready``, setup)
+   * - eco
+     - ``func133``
+     - fast
+     - +1.4 (``beam_data[19]``, clock-to-output max)
+     - +12.2 (``core_rst_n``, setup)
+     - +81.4 (``elem_valid``, setup)
    * - eco
      - ``shift``
      - slow
-     - +1.4 (``beam_data[10]``, clock-to-output max)
-     - +41.3 (``out_rst_n``, setup)
-     - +201.7 (``core_rst_n``, setup)
+     - +1.3 (``beam_data[24]``, clock-to-output max)
+     - +39.0 (``core_rst_n``, setup)
+     - +376.9 (``core_rst_n``, setup)
    * - eco
      - ``shift``
      - typical
-     - +1.5 (``beam_data[10]``, clock-to-output max)
-     - +24.2 (``out_rst_n``, setup)
-     - +125.5 (``core_rst_n``, setup)
+     - +1.4 (``beam_data[19]``, clock-to-output max)
+     - +25.9 (``core_rst_n``, setup)
+     - +235.9 (``core_rst_n``, setup)
    * - eco
      - ``shift``
      - fast
-     - +1.4 (``beam_data[16]``, clock-to-output max)
-     - +11.7 (``out_rst_n``, setup)
-     - +83.2 (``elem_data[4]``, setup)
+     - +1.4 (``beam_data[19]``, clock-to-output max)
+     - +14.6 (``core_rst_n``, setup)
+     - +151.9 (``core_rst_n``, setup)
 
-Under the model conditions every figure agrees within 1.5 ps. The other two columns are explained
+Under the model conditions every figure agrees within 1.4 ps. The other two columns are explained
 offsets, not errors of the model.
 
 The drive column shows the driving cells of the resolved constraints. The model was written for an
 ideal edge at every pin, so it cannot follow the slower edge of an ``sg13g2_buf_8`` on a clock port
 or of an ``sg13g2_buf_2`` on a data port. The block's clock trees then start later than the model
 assumes. At the slow corner the model shows up to 41 ps more setup slack than the block, at the
-reset inputs, whose long nets slow the edge most. At the fast corner the offsets are below 12 ps.
+reset inputs, whose long nets slow the edge most. At the fast corner the offsets are below 15 ps.
 On the views of commit ab38117 the output offsets in ``func`` at slow were up to 35 ps, more
 maximum slack and less minimum slack in the model. Where the
 model shows more slack than the block, add that offset to your own margin at the block's ports, or
 time the block flat.
 
 The derate column is the 5% on-chip variation of the constraints, which ``write_timing_model`` sets
-aside. It reaches 202 ps at the slow corner, on the reset and element stream inputs with their long
-paths to the registers. The block's own sign-off covers it at the port budgets, as the section
+aside. It reaches 194 ps at the slow corner in ``func`` and ``func133``, at
+``beam_ready``, and 377 ps in ``shift``, at ``core_rst_n``. In ``shift`` the reset reaches every
+register through the synchronizers' bypass, and its path is the mode's worst setup path: 3.052 ns
+of slack nominal and 2.706 ns derated in the block, against 3.091 ns in the model, at 20 ns. In
+release 1.0 (run 009) the two figures were 180 and 202 ps. The length of the reset path in each
+release was not read. The block's own sign-off covers it at the port budgets, as the section
 above says.
 
 In ``func`` and ``func133`` the maximum delay set on ``core_rst_n`` and ``out_rst_n`` also ends at one gate input
 whose output the mode's constant inputs hold, with no clock there. A cell model cannot hold such an end, so the
-comparison lists it with its slack, at least 5.08 ns, and leaves it out. ``scan_en`` and
+comparison lists it with its slack, at least 5.04 ns, and leaves it out. ``scan_en`` and
 ``test_mode`` are constant in every mode and must be constant on both sides.
 
 ``make handoff-check-selftest`` also alters three arcs in a copy of the ``func`` slow model, each by

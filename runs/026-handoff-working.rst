@@ -11,7 +11,13 @@ of ``func`` and of ``func133``; ``handoff-trial-fault`` failed on the raw model,
 
 The checksums are in ``026-handoff-sums.txt``. They are the working build's, for a later
 ``make compare-views`` against a release build; they are not a release's. Unlike release 1.2, the
-two revisions' resolved SDC files differ, while their LEF is the same. The difference was not read;
-the constraints count the port budgets from the mean clock arrival at the registers, which the ECO's
-routing may move. The integration notes' accuracy figures still come from run 009
-and were not updated from this run.
+two revisions' resolved SDC files differ, while their LEF is the same. The difference, read later
+(session of run 027) with ``diff`` on the three pairs of files, is one pin: the 74 ``out_clk`` port
+delays refer to ``u_out_fifo.hold_data[0][39]$_DFFE_PP_/CLK`` in the base and to
+``u_out_fifo.hold_data[0][40]$_DFFE_PP_/CLK`` in the ECO revision. With that pin's name made equal,
+the files are the same. The constraints refer each port budget to the register nearest the mean
+clock arrival, and the ECO's routing moved ``out_clk``'s mean arrival at slow from 0.6114 to
+0.6076 ns (sign-off's figures of runs 024 and 025), so another register of the same FIFO word is
+now the nearest. The ``core_clk`` reference pin is the same in both. The integration notes'
+accuracy figures were updated from these views' summaries (``accuracy/summary.txt``) once run 027
+had rebuilt them.
