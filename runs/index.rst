@@ -253,3 +253,21 @@ runs.
      - -
      - -
      - -
+   * - 027
+     - 6a35088
+     - release 1.3 from a clean clone: ``SIGNOFF PASS`` under ``--release`` for both revisions (29 and 30 passed); every own check but ``check-spares`` (one cell 161.9 um from an island) passed; layouts and 19 views a revision the same as runs 024 to 026
+     - +0.891 (``func133`` +0.058)
+     - 0
+     - +0.026 (fast); ECO +0.0006
+     - 0
+     - 0
+     - 0.925
+   * - 028
+     - 6a35088
+     - the kit's extra DRC rules on the GDS of runs 024, 025 and 027: PASS for both revisions, 862 rules, 0 markers (2 h 46 min and 2 h 49 min on three cores each)
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
