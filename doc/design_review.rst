@@ -356,3 +356,12 @@ got no stage (run 021); every group is now judged. A spare's tie net reached one
 patch that extraction drops, and sign-off's ``parasitics`` check failed the net (runs 021 and 022);
 the final stage now fails on such a net, and moves the input to another tie cell before routing
 both nets again.
+
+The release run found one more, after the review and the working build's runs (run 027). A wire
+buffer that ``repair_design`` adds at detailed placement, on a long net along the south macro row,
+was legalized into the 40 um channel between ``u_wt_ram2`` and ``u_wt_ram3``, 161.9 um from the
+nearest spare island, and ``make check-spares`` fails both revisions on it against its reach of
+150 um. The plan's Spare cells section had named those channels as out of reach; no cell had been
+placed that deep in one before. The fix that the cause points to, a hard placement blockage over
+the far part of each such channel, changes the base's placement and was not made in release 1.3;
+the miss is listed in the README.

@@ -513,6 +513,12 @@ extraction reads as partly unrouted, which a spare's tie net was in runs 021 and
 extraction drops), and moves such a spare input to another tie cell before routing both nets again.
 The clock ECO stage repairs setup on the routed wires before the final stage.
 
+Release 1.3 is commit 6a35088. Run 027 built it from a clean clone with the same layouts as runs 024
+and 025, and both revisions passed sign-off under ``--release``, with ``func133`` setup +0.058 ns at
+slow. On the flow's parasitics the 331 endpoints under +0.3 ns are all SRAM read paths, the worst
++0.098 ns (``runs/024-worst-paths.txt``). No RTL change was made for the grade, so the RTL freeze
+commit is still 508451b.
+
 Floorplan
 ---------
 
@@ -833,7 +839,10 @@ on the core and clear of the macros. Points every 10 um along every row stand fo
 area, because the tree and repair add cells later wherever there is room. Islands are then added
 where rows are still out of reach, each at the place that reaches most of them. The 40 um channels
 between the weight macros of one row are narrower than an island, so they hold none, and their far
-ends are up to about 200 um from one. A denser block of 4 by 3 islands, 70 um apart, is centred on the registers that the
+ends are up to about 200 um from one. In release 1.3 a wire buffer of the detailed placement stage's repair
+was legalized into the channel between ``u_wt_ram2`` and ``u_wt_ram3``, 161.9 um from the nearest
+island, and ``make check-spares`` fails on it (run 027). A hard placement blockage over the far
+part of each such channel would keep every cell in reach; it is not in the flow yet. A denser block of 4 by 3 islands, 70 um apart, is centred on the registers that the
 weight slot reads (``u_advance.early_*``, ``u_advance.weight_*`` and ``u_parser.weight_*``), where the
 advance control, the weight read stage and the logic of the weight macros' write enables meet. Grid
 points inside that block are left out.
@@ -977,7 +986,7 @@ behind a closed clock gate would then keep its start value, where the real flop 
 the level of its reset pin.
 
 Known weaknesses of the testbench
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Sign-off's mutant draws leave survivors that no test at the ports reaches: four in the draw over
 the whole RTL and one in the draw over the control logic (run 013). The bars pass with them.
