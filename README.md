@@ -3,107 +3,131 @@
 Kildare-FDU is the delay, beamforming and fringe-stopping block of a radio-telescope beamformer ASIC.
 It takes 32 elements of a phased-array feed over 64 channels, corrects each element's delay as a
 phase per channel, forms 16 partial beams with eight complex multiply-accumulate lanes, and removes
-each beam's fringe rotation. It is one flat block, `fdu`, in IHP SG13G2 at 120 MHz, with nine SRAMs. A 133 MHz speed grade
-(mode `func133`, `core_clk` at 7.5 ns) is in work for release 1.3: its timing passes in the working
-build (run 024), and the release has not been made.
+each beam's fringe rotation. It is one flat block, `fdu`, in IHP SG13G2 at 120 MHz, with nine SRAMs, and since release 1.3
+it is also signed off as a 133 MHz speed grade (mode `func133`, `core_clk` at 7.5 ns).
 The specification is [doc/plan.rst](doc/plan.rst) with [doc/interface.rst](doc/interface.rst).
 
-![Placed fdu with its spare islands](runs/017-release.png)
+Release 1.3 is commit 6a35088. Both revisions pass sign-off under `--release` from a clean clone
+(run 027). One target is missed: a single repair buffer lies 161.9 um from the nearest spare island,
+against about 150 um, so `make check-spares`, and with it `make release`, fails (see Release 1.3).
+The figures in this README come from runs 024 to 028, made from commits 49f3520 to 6a35088, whose
+layouts are the same; the commits after 6a35088 add records and documents only.
+
+![Placed fdu with its spare islands](runs/027-release.png)
 
 The picture shows the placed cells of the base by unit, the nine SRAMs by name and the 99 spare
 islands as black squares (each drawn at least 50 um wide). Cells that synthesis left without a unit
 name take the unit of most of the named cells on their nets. It is drawn by `make release-picture`
-(`flow/release_picture.py` and `flow/release_render.py`) from the base database of the release run,
-run 017, and has the same bytes as the picture of run 015.
+(`flow/release_picture.py` and `flow/release_render.py`) from the base's final database of the
+release run, run 027.
 
-## Release 1.3, in work
+## Release 1.3
 
-Release 1.3 is to sign off both revisions in a second functional mode, `func133`, with `core_clk` at
-7.5 ns (133 MHz), beside `func` at 8.333 ns for the 120 MHz part. It is **not released**. In the
-working build of run 024 (flow of commit 49f3520) the base passes every sign-off check but the
-record, which was then rewritten: `func133` setup +0.058 ns at slow, hold +0.026 ns at fast, 54.03 mW
-at 120 MHz. Its ECO revision (run 025) passes every check but the record too, with `eco-xor` passed.
-`make release` from a clean clone and the kit's extra DRC rules have not run. What has landed:
+Release 1.3 adds a 133 MHz speed grade: both revisions are signed off in a second functional mode,
+`func133`, with `core_clk` at 7.5 ns, beside `func` at 8.333 ns for the 120 MHz part and `shift`
+for scan. Release 1.3 is commit 6a35088, which run 027 built from a clean clone with
+`make release`:
 
-- The limits with the mode `func133` (commit 6717853), its SDC, both revisions' sign-off
-  configurations with `func` first, and every exception read again at 7.5 ns: the crossing bound is
-  now 7.0 ns, below the shortest functional period, and the reset bound of 6.0 ns still fits one
-  cycle (the plan's Timing section).
-- The hand-off views of `func133`, with their checks, self-tests (24 and 5 faults) and the trial top
-  in both functional modes (commit 315d076).
-- The timing plan: release 1.2 timed in `func133` (run 019: -0.465 ns in sign-off, 375 endpoints,
-  all of them SRAM read paths, with the SRAMs clocked up to 0.47 ns after their capture registers),
-  the endpoints grouped by kind (`scripts/path_groups.tcl`), the 20 worst paths
-  (`runs/019-worst-paths.txt`, `scripts/worst_paths.py`) and the review findings R13-1 to R13-6 in
+    SIGNOFF PASS fdu: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    SIGNOFF PASS fdu_eco: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+Both reports carry `"release": true`, and every figure in them but the RTL simulation's run time
+equals that of the working build's runs 024 and 025. The clone's final databases, GDS files and all
+19 hand-off views of each revision have the same bytes as the working build's (`make compare-views`,
+PASS). Every own check, hand-off check, self-test and trial passed in the clone but one:
+
+- **`make check-spares` fails in both revisions.** `wire21194`, an `sg13g2_buf_8` that the
+  detailed placement stage's `repair_design` adds on a long net along the south macro row, was
+  legalized into the 40 um channel between `u_wt_ram2` and `u_wt_ram3`, 161.9 um from the nearest
+  island (island 91), against the reach of 150 um. Every other cell is within reach. The plan had
+  named these channels as out of reach; this is the first release with a cell that deep in one.
+  The fix that the cause points to, a hard placement blockage over the far part of each such
+  channel, changes the base's placement and needs a new base, ECO revision and release; it was not
+  made. `make release` therefore ended with exit status 2, for this check alone (run 027).
+
+Run 028 ran the kit's extra DRC rules on both GDS files: `PASS drc`, 0 markers on 862 rules in each. Later commits add records and
+documents only.
+
+The RTL is still frozen at commit 508451b: the 20 worst paths are SRAM reads with at most one gate
+after the SRAM, so no RTL change was called for, and the testbench and its cases are as in release
+1.2. What changed is the flow and the constraints:
+
+- The limits gain `func133` (commit 6717853), with its SDC, both revisions' sign-off configurations
+  with `func` first, and every exception read again at 7.5 ns: the crossing bound is now 7.0 ns,
+  below the shortest functional period, and the reset bound of 6.0 ns still fits one cycle (the
+  plan's Timing section).
+- Release 1.2 timed in `func133` missed by 0.465 ns in sign-off on 375 endpoints, every one an SRAM
+  read path, with the SRAMs clocked up to 0.47 ns after their capture registers (run 019,
+  `runs/019-worst-paths.txt`). The flow now optimizes at 7.5 ns and uses the skew that the
+  limits leave (`flow/clock_skew.tcl`): capture registers off branch nets, each read SRAM on its own
+  clock buffer from an earlier net, and stages ahead of capture leaves within a skew budget
+  (runs 020 to 022). The clock ECO stage puts the capture-leaf stages again on the routed
+  database (`flow/clock_skew_routed.tcl`, run 024), where the placement estimate had stopped them
+  short, and repairs setup on the routed wires.
+- A 6.0 ns bound in the flow on the weight SRAMs' enables and addresses keeps room for the
+  metal-only change (review finding R13-1); the ECO's paths through the spares into those pins have
+  +0.712 ns at 7.5 ns (run 023).
+- The final stage fails on a net that extraction reads as partly unrouted, and moves a spare's tie
+  input to another tie cell before routing both nets again.
+- The hand-off views gain each revision's `func133` SDC and models at slow, typical and fast (19
+  views a revision), with their checks, self-tests and the trial top in both functional modes.
+- The review findings R13-1 to R13-6, and two faults that the runs found, are in
   [doc/design_review.rst](doc/design_review.rst).
-- The flow at 7.5 ns with useful skew on the read paths (`flow/clock_skew.tcl`): capture registers
-  off branch nets, each read SRAM on its own clock buffer fed from an earlier net, and stages ahead
-  of capture leaves, within a skew budget; a 6.0 ns bound in the flow on the weight SRAMs' enables
-  and addresses, which keeps room for the metal-only change; setup repair on the routed wires; and
-  a final stage that fails on a net that extraction reads as partly unrouted and repairs a spare's
-  tie net so reached (runs 020 to 022). Run 024 puts the capture-leaf stages again on the routed
-  database (`flow/clock_skew_routed.tcl`, in the clock ECO stage), where the tree stage's
-  placement estimate had stopped them short; that closed the last 0.022 ns.
 
-The table below is from the sign-off runs of the working builds of runs 022 (flow of commit 602d4f4)
-and 024 (commit 49f3520, run from the checkout at 3759e55); run 024 changed only run 022's clock ECO
-stage. Neither is a release's:
+Sign-off slack, 5% derate and the specified uncertainty (ns). Release 1.2's figures are from run 019,
+which timed its routed base in `func133` as well:
 
-| Slack (ns), 5% derate, specified uncertainty | Mode | Corner | Release 1.2 (run 019) | Run 022 | Run 024 |
+| Check | Mode | Corner | Release 1.2 base | Release 1.3 base | Release 1.3 ECO |
 |---|---|---|---|---|---|
-| setup | `func` | slow | +0.368 | +0.811 | +0.891 |
-| setup | `func` | typical | +2.370 | +2.519 | +2.517 |
-| setup | `func` | fast | +2.805 | +2.914 | +2.912 |
-| setup | `func133` | slow | **-0.465** | **-0.022** | **+0.058** |
-| setup | `func133` | typical | +1.537 | +1.686 | +1.684 |
-| setup | `func133` | fast | +1.972 | +2.081 | +2.079 |
-| setup | `shift` | slow | +2.878 | +2.705 | +2.706 |
+| setup | `func` | slow | +0.368 | +0.891 | +0.891 |
+| setup | `func` | typical | +2.370 | +2.517 | +2.517 |
+| setup | `func` | fast | +2.805 | +2.912 | +2.912 |
+| setup | `func133` | slow | **-0.465** | **+0.058** | **+0.058** |
+| setup | `func133` | typical | +1.537 | +1.684 | +1.684 |
+| setup | `func133` | fast | +1.972 | +2.079 | +2.079 |
+| setup | `shift` | slow | +2.878 | +2.706 | +2.706 |
 | setup | `shift` | typical | +4.031 | +3.995 | +3.995 |
-| setup | `shift` | fast | +4.657 | +4.746 | +4.747 |
-| hold | `func`, `func133` | slow | +0.251 | +0.228 | +0.220 |
-| hold | `func`, `func133` | typical | +0.152 | +0.119 | +0.113 |
-| hold | `func`, `func133` | fast | +0.056 | +0.033 | +0.026 |
-| hold | `shift` | slow, typical, fast | +0.251, +0.152, +0.060 | +0.228, +0.119, +0.033 | +0.220, +0.113, +0.026 |
+| setup | `shift` | fast | +4.657 | +4.747 | +4.747 |
+| hold | `func`, `func133` | slow | +0.251 | +0.220 | +0.185 |
+| hold | `func`, `func133` | typical | +0.152 | +0.113 | +0.113 |
+| hold | `func`, `func133` | fast | +0.056 | +0.026 | **+0.0006** |
+| hold | `shift` | slow | +0.251 | +0.220 | +0.220 |
+| hold | `shift` | typical | +0.152 | +0.113 | +0.113 |
+| hold | `shift` | fast | +0.060 | +0.026 | +0.026 |
 
-The current base and its ECO revision (runs 024 and 025, working build):
+The hold slack includes the specified 50 ps of hold uncertainty. The ECO revision's hold at fast,
++0.0006 ns, is on a path from `u_out_fifo.reply_active` through two spare gates into the FIFO SRAM's
+write data; the ECO script does not time hold, and only sign-off holds that margin.
 
-- Base: `SIGNOFF FAIL fdu: 29 passed; failed: record`, and the ECO revision: `SIGNOFF FAIL fdu_eco:
-  30 passed; failed: record`, each before the record (`runs/signoff.csv`) was rewritten from these
-  two runs. Every other check passed, among them DRC, LVS, equivalence, the bench, coverage,
-  mutants, the gate-level simulation, power, IR drop, clocks, the port budgets, the crossings, the
-  goals and, for the ECO revision, `frozen` (35 spares, no cell added or moved).
-- Power on the sustained workload at 120 MHz, typical, `func`: 54.03 mW (base) and 54.04 mW (ECO)
-  against 53.36 mW in release 1.2 and the goal of 57.0 mW; the base's clock 13.15 mW, sequential
-  19.66, combinational 13.52, SRAMs 7.70.
-- `make check-clocks`: `core_clk` skew 0.539 ns and insertion 2.298 ns at slow (limits 0.6 and
-  2.7 ns); clock-pin slew 132 ps at typical (limit 150 ps); IR drop 0.076%.
-- `make eco-xor`: PASS, nine metal and via layers differ, no base layer.
-- The ECO revision's hold at fast is only +0.0006 ns, on a path through two spares into the FIFO
-  SRAM's write data; the ECO script does not time hold. Its paths through the spare gates into the
-  weight SRAMs' enables and addresses keep their room at 7.5 ns (+0.712 ns on run 022's base, run
-  023), which the flow's 6.0 ns bound on those paths reserves.
-- Hand-off views of both revisions (run 026): `handoff-check`, its self-tests and the trial top in
-  `func` and `func133` pass.
+Power on the sustained workload at 120 MHz, typical, `func` (sign-off `power`, mW). The 36
+capture-leaf stages of run 024 add 0.17 mW to the clock:
 
-Run 022's base missed `func133` by 0.022 ns (9 endpoints of `u_ct_bank0`'s read paths), which stood
-in `signoff/pending` for both revisions until run 024; its other 28 checks passed. The 20 worst
-paths of runs 019 and 022 are in `runs/019-worst-paths.txt` and `runs/022-worst-paths.txt`, and run
-022's layout in `runs/022-layout.png`; run 024 changed only its clock ECO stage.
+| Class | Release 1.2 base | Release 1.2 ECO | Release 1.3 base | Release 1.3 ECO |
+|---|---|---|---|---|
+| Clock | 12.47 | 12.48 | 13.15 | 13.15 |
+| Sequential | 19.65 | 19.65 | 19.66 | 19.67 |
+| Combinational | 13.54 | 13.55 | 13.52 | 13.52 |
+| Macro | 7.70 | 7.70 | 7.70 | 7.70 |
+| Total | 53.36 | 53.37 | 54.03 | 54.04 |
 
-To rebuild an earlier release, clone the repository, check out its commit and run `make release`:
-release 1.2 is commit aabf45d, release 1.1 commit 7f94f64 and release 1.0 commit f3f1dc7. Release
-1.2's view checksums are below; those of 1.1 and 1.0 are in the README at commit c84d734.
+The goal is at most 57.0 mW. The 133 MHz grade is not judged for power; it draws more in proportion
+to its clock.
 
-What is open for release 1.3: `make release` from a clean clone with
-`make compare-views` against a second build (the working build's view checksums are in run 026),
-`make drc-extra` on both new layouts (about 3.6 h each), the release's view checksums, and the
-integration notes' accuracy figures for the new views, which still come from run 009. In
-run 024 the hold rounds of the clock ECO stage read extracted parasitics for the first time, and
-hold at fast fell to +0.026 ns, which sign-off passed. The
-clock ECO stage still routes a partly extracted net three times before the final stage repairs it,
-which costs about 10 minutes a build. `.ci/run` passed on a fresh clone
-of commit 3759e55 with an empty HOME (11 min 44 s); the later commits change comments, records and
-notes only.
+The ECO revision is again a metal-only change on the new base: 35 spares, no cell added, moved,
+resized or removed, 107 nets rerouted (sign-off `frozen` with `base_layers` and no exception), its
+equivalence with the ECO RTL proved, and the same nine masks differ from the base: Metal1 to
+Metal5 and Via1 to Via4 (`make eco-xor`, PASS, no base layer).
+
+To rebuild a release, clone the repository, check out its commit and run `make release`: release
+1.3 is commit 6a35088, release 1.2 commit aabf45d, release 1.1 commit 7f94f64 and release 1.0
+commit f3f1dc7. Each release's figures are in its run records, and the view checksums of releases
+1.2, 1.1 and 1.0 in the README at commits 6a35088 (1.2) and c84d734 (1.1 and 1.0).
+
+The runs of release 1.3 are 019 to 028 (run table in [runs/index.rst](runs/index.rst)): run 019
+timed release 1.2, runs 020 to 022 built three bases at 7.5 ns (the last missed by 0.022 ns, in
+`runs/022-worst-paths.txt`), run 023 was the ECO on run 022's base, runs 024 and 025 the final base
+and ECO revision in the working build (the 20 worst paths in `runs/024-worst-paths.txt`), run 026
+their hand-off views, run 027 the release and run 028 the extra DRC rules.
 
 ## Release 1.2
 
@@ -151,33 +175,35 @@ checksums are in their own READMEs and run records.
 
 ## Targets and results
 
-The figures below come from runs 015 (base) and 016 (ECO revision) in the working build at commit
-aabf45d, whose layouts run 017 rebuilt from a clean clone. The extra DRC rules come from run 018.
-Slacks are the worst over both modes at the stated corner. Release 1.1's figures are in run 013 and
-release 1.0's in run 009.
+The figures below come from run 027, release 1.3 from a clean clone of commit 6a35088, whose
+figures equal those of runs 024 (base) and 025 (ECO revision) in the working build. The extra DRC
+rules come from run 028. Slacks are the worst over the modes at the stated corner. The figures of
+earlier releases are in their run records: release 1.2 in runs 015 to 018, 1.1 in run 013 and 1.0
+in run 009.
 
 | Target | Limit | Base | ECO | Source |
 |---|---|---|---|---|
-| Power on the sustained workload, typical, `func` | <= 57.0 mW | 53.36 mW | 53.37 mW | sign-off `power`, `goals` |
-| Setup slack, `core_clk` 8.333 ns, 250 ps uncertainty, 5% OCV | >= 0 | +0.368 ns (slow) | +0.368 ns (slow) | sign-off `slack` |
-| Setup slack, `out_clk` 10 ns, 300 ps uncertainty | >= 0 | met | met | sign-off `slack` |
-| Hold slack, slow and fast | >= 0 | +0.251, +0.056 ns | +0.251, +0.056 ns | sign-off `slack` |
-| Insertion delay, each clock | <= 2.7 ns | 2.284 ns `core_clk`, 0.652 ns `out_clk` (slow) | 2.283 ns, 0.652 ns | `make check-clocks` |
-| Clock skew, registers and macro pins | <= 0.6 ns | 0.482 ns `core_clk`, 0.055 ns `out_clk` (slow) | 0.481 ns, 0.055 ns | `make check-clocks` |
-| Clock-pin slew at typical | <= 150 ps | 128 ps | 128 ps | sign-off `clocks` |
-| Port budgets (3.75, 4.2, 4.5, 4.0 ns) | met | met | met | sign-off `sdc`, `slack`, `clocks` |
-| Static IR drop, each rail | <= 3% | 0.066% (block alone, fed at every TopMetal1 strap) | 0.066% | sign-off `ir` |
+| Power on the sustained workload, typical, `func` | <= 57.0 mW | 54.03 mW | 54.04 mW | sign-off `power`, `goals` |
+| Setup slack, `core_clk` 8.333 ns (`func`), 250 ps uncertainty, 5% OCV | >= 0 | +0.891 ns (slow) | +0.891 ns (slow) | sign-off `slack` |
+| Setup slack, `core_clk` 7.5 ns (`func133`), 250 ps uncertainty, 5% OCV | >= 0 | +0.058 ns (slow) | +0.058 ns (slow) | sign-off `slack` |
+| Setup slack, `out_clk` 10 ns, 300 ps uncertainty; `shift` at 20 ns | >= 0 | met; `shift` +2.706 ns (slow) | met; +2.706 ns | sign-off `slack` |
+| Hold slack, slow and fast, every mode | >= 0 | +0.220, +0.026 ns | +0.185, +0.0006 ns | sign-off `slack` |
+| Insertion delay, each clock | <= 2.7 ns | 2.298 ns `core_clk`, 0.657 ns `out_clk` (slow) | 2.298 ns, 0.653 ns | `make check-clocks` |
+| Clock skew, registers and macro pins | <= 0.6 ns | 0.539 ns `core_clk`, 0.048 ns `out_clk` (slow) | 0.539 ns, 0.049 ns | `make check-clocks` |
+| Clock-pin slew at typical | <= 150 ps | 132 ps | 132 ps | sign-off `clocks` |
+| Port budgets (3.75, 4.2, 4.5, 4.0 ns, the same in `func` and `func133`) | met | met | met | sign-off `sdc`, `slack`, `clocks` |
+| Static IR drop, each rail | <= 3% | 0.076% (block alone, fed at every TopMetal1 strap) | 0.076% | sign-off `ir` |
 | Utilization, 1.6:1 outline | 53% | 52.3% | 52.3% | sign-off `placement` |
 | Die area, the outline fixed at RTL freeze | <= 3,795,800 um2 | 2,455.20 x 1,546.02 um = 3,795,788 um2 | same | sign-off `goals` |
-| Cells (the specification's ceiling) | <= 64,000 | 41,776 logic cells synthesized, 59,094 placed, 2,376 of them spares | 59,094 placed | sign-off `size`, `placement` |
-| Spare islands | every cell within about 150 um | 99 islands, 2.9% of the cell area, farthest cell 140 um | 37 spares used | `make check-spares` |
-| ECO: cells added, moved, resized or removed | 0 (metal only) | | 0, 0, 0, 0; 102 nets rerouted | sign-off `frozen` |
+| Cells (the specification's ceiling) | <= 64,000 | 41,776 logic cells synthesized, 59,167 placed, 2,376 of them spares | 59,167 placed | sign-off `size`, `placement` |
+| Spare islands | every cell within about 150 um | **missed:** 99 islands, 2.9% of the cell area, one cell 161.9 um from an island | 35 spares used; the same cell | `make check-spares` (FAIL) |
+| ECO: cells added, moved, resized or removed | 0 (metal only) | | 0, 0, 0, 0; 107 nets rerouted | sign-off `frozen` |
 | ECO: mask layers that differ from the base | metal and via only | | Metal1 to Metal5, Via1 to Via4 | `make eco-xor` |
 | ECO: equivalence with the ECO RTL | proved | | proved | sign-off `equiv` |
 | Frame cycles, sustained workload | <= 4,096 | 4,096 | 4,096 | bench `workload` |
 | Routing layers | Metal1 to Metal5, supply on TopMetal1 | met | met | sign-off `routing`, `grid` |
 | DRC, the kit's main rules, and LVS | clean | 0 markers, 12 of 12 | 0 markers, 12 of 12 | sign-off `drc`, `lvs` |
-| DRC, the kit's extra rules | clean | 0 markers on 862 rules (run 018) | 0 markers on 862 rules (run 018) | `make drc-extra` |
+| DRC, the kit's extra rules | clean | 0 markers on 862 rules (run 028) | 0 markers on 862 rules (run 028) | `make drc-extra` |
 | Coverage | 90% lines and branches | 99.1%, 98.7% | 99.1%, 98.7% | sign-off `coverage` |
 | Scan shift, 8 chains | every chain returns its pattern | 8 of 8, 6,157 flops (99 spares) | 8 of 8, 6,157 flops | `make scan-sim` |
 | Four-state check on the netlist, from unknown through reset | controls known, data known while valid | pass | pass | `make xcheck` |
@@ -190,6 +216,10 @@ leaves out. `make handoff-check` holds the views to each other, to the final lay
 block's own timing, and `make handoff-check-selftest` shows it failing on damaged copies.
 `make handoff-trial` reads the LEF and one model into a trial top in OpenROAD with the block placed
 as a macro.
+Each timing model is written by `write_timing_model` in an OpenROAD session of its own, with only
+its corner's Liberty and SPEF loaded (`flow/handoff.tcl`, step `model`), so that the fast model
+carries the fast clock-to-output times; `make handoff-check` fails unless every clock-to-output and
+insertion time falls from slow through typical to fast (45 times per mode in run 027).
 
 | View | Contents |
 |---|---|
@@ -200,75 +230,98 @@ as a macro.
 | `fdu_<mode>_<corner>.lib` | timing model of each mode at slow, typical and fast, with supply pins and port limits |
 | `fdu_<corner>.spef` | parasitics at slow, typical and fast |
 
-The sha256 of each view of release 1.2, as run 017 built it from a clean clone (`make handoff-sums`).
-A second build, the working build of runs 015 and 016, gave the same 15 checksums for each revision
-(`make compare-views`, run 017):
+The sha256 of each view of release 1.3, as run 027 built it from a clean clone (`make handoff-sums`).
+The working build of runs 024 to 026 gave the same 19 checksums for each revision
+(`make compare-views`, run 027; `runs/026-handoff-sums.txt`):
 
 | View | Base | ECO |
 |---|---|---|
-| `fdu.gds` | `9975cd1b30dbfd1a6059ad69c5aec43fe327f7d29ac0341ecdcbd8b05e3bfa3c` | `6aae3c4f674535d790abd106871c805900df89241335f3d1f3badf01770cd8cd` |
-| `fdu.lef` | `2bb344f51a8dbfa13afaa7c65f3b09927af93d1fef00f38db4185c9007b564a6` | `2bb344f51a8dbfa13afaa7c65f3b09927af93d1fef00f38db4185c9007b564a6` |
-| `fdu.v` | `e4084d0fab4c926d8b0f30c8ac90e4b9f91f200e77a3b81690316b3588049b9e` | `90e78e09eec299e155b646017593a1861c09d9ba52429c18368b044f15afca60` |
-| `fdu_pg.v` | `406a91c5efdeef4228b950bd8863a62d9e5a88ff733556e110e44d02924741f6` | `eb8462fe3d182f551f0c01eed8c499a56ee944ae81c225943ed122d5914d04b7` |
-| `fdu_func.sdc` | `59cf95341c062a4f4fd2dbd7948b5b20f5773ccb1fdff94aba3b170434fa5314` | `59cf95341c062a4f4fd2dbd7948b5b20f5773ccb1fdff94aba3b170434fa5314` |
-| `fdu_shift.sdc` | `517b2c74a4b561e6a43f7506f194f9798899146965213eba8d3c1e03e8b70ed6` | `517b2c74a4b561e6a43f7506f194f9798899146965213eba8d3c1e03e8b70ed6` |
-| `fdu_func_slow.lib` | `72e6998078c727f83d932c09fd03702233eccdb8fd93a9bd59e08c3cc2c69793` | `b4a667d81de8f0e51f69f2834408458eefe3447e609648a478f431a3e5abcb21` |
-| `fdu_func_typical.lib` | `cade48312c8bb1e46b42b96702be15b9986f20e12c60b980c1eb8c8ddc10ce6f` | `673c03a3f1333fdf57557873a5a9bbe04c1bfaf2af42cdea127a635d3215ba47` |
-| `fdu_func_fast.lib` | `f1ce1c61caf26185a635328653c958dd6a8d66c5512b2177f91baf2725f2b516` | `4edc3b917f607cb1303160593edb9b8b25e184220e395e207c291bba3dd22c29` |
-| `fdu_shift_slow.lib` | `bcad3d1e5607f0c8842d8ee23ef173fb7397a12429d05548911a16219297cc32` | `96aa743e506070fcfbce4116541cdae4e0419fdf1544d705435c37422f2ae5ac` |
-| `fdu_shift_typical.lib` | `bae40250c8408b8600929ab676493ffe4b3028f224df6e9e197c1f99e2333a3c` | `0cf15fb6292398785de17e51c9423b2094352930db4e241c7ee3ef713e775da5` |
-| `fdu_shift_fast.lib` | `fe5e205dea8e019b4c76f4f221209c10d2f6cf98c32795e0a6a85005a94c7eb7` | `2fddf001b721d64c0e510d314f308487c73c41e80118ac904833a8f550257812` |
-| `fdu_slow.spef` | `c1ae8e9477d60855b8912143c60aaf09808fce22699f4d91958bf5f9745fc3d6` | `09cdc29524d001ecc3c9ef4c3f26a6276d75bf5078f2ca75c5e9fd324a620d5d` |
-| `fdu_typical.spef` | `b1b9591a070c1c8b06facae49e2f1bfd495357cf15165c7ff632e5b4131017f9` | `ef672696898121c442d3cbd5c931e35bb0ce1d79aba4c2995cf31c017c324eef` |
-| `fdu_fast.spef` | `9324d3285eb1482ad77e5875f49117dcb943aca4dba1fddc98d0a646f348f4af` | `b8f9c46e6221bfc5c11eab11391ad32f85c7c9454d9522c740790734a4f3222f` |
+| `fdu.gds` | `8ac124c6654648e75481dd8c080437d0a3dfeb2454d7796538949633c54cf885` | `268b85ffa45e66e91e839f53e909236372c9aff6d42d1fa100d28f0b8e32a724` |
+| `fdu.lef` | `6e1d3f2f32f39cdb2ad9ed06a3496e3948a7c771ac0a0f9a4bc7e640fcc5998a` | `6e1d3f2f32f39cdb2ad9ed06a3496e3948a7c771ac0a0f9a4bc7e640fcc5998a` |
+| `fdu.v` | `0e8783d7696f4ac323321b998dacad2deeabff5dbe5517fd26ca7d820e8b212a` | `6defcbe05cee3a2390c79ebd875dca4a895a814a38e8fba3b7f1d694fa6cfd62` |
+| `fdu_pg.v` | `50b987dd6b5037d47e9c732ca948d4973f4abef39774132c78de2fd69cf37182` | `ef5b0fef2374461ba4e744c84a66a6c0a1adf0041a517a6a405a107c4257b561` |
+| `fdu_func.sdc` | `9a820977dec05e38dda318a9c7faec91d65c3161178ac665431c0bcd2f37b4b5` | `78bb63231e8a3ba055cd9a58c84b2aed78fcb0a88724c4e92bbaaa646f10925e` |
+| `fdu_func133.sdc` | `01fc970a18ce02fd8d344205b5ee06d6027da1f482267c470a18bff71fe9ad18` | `be3ded9923f80a047f1decbea9ce7e6387a1b06b140e8639fd0a1e550c776184` |
+| `fdu_shift.sdc` | `ff8feebc19a8569aa7e905dfc0c7b8481fb753d91cbdc135b48a3889c7156f78` | `d3b4a6265ead2b2d329271eaac9d556d175031f1527632d5be27cd42046e2fc5` |
+| `fdu_func_slow.lib` | `8f2ebe31f9f7c2dd01634d04bb15d928bff1b2e99b867d0213b4e9789ecded90` | `dff868d7593f00300919fcda9af781d5758ceaec9c8aa52d906d306665c333db` |
+| `fdu_func_typical.lib` | `539be535c516ac94a66aa94c3150fce881308d3465d355522226a1cf84c8f214` | `230912e06b71356284fc2bec7ce2b037bbb537c6c58ebc8e4b051e1c7d268f8b` |
+| `fdu_func_fast.lib` | `6937c302790a4528437858586d56cbc32f8c325c298639d6f1e1b5e6b40a538e` | `0d93d542d783f74c9fe56ce1ed38f7e05bec8dc298a9fd98b7c67d20892e1d50` |
+| `fdu_func133_slow.lib` | `813bc2746802fb6d2c5ec571ad7b20e31599ed255096b662f15cc7ca4747d4fe` | `5d14ac49970eda250e4bb87c2b0244cc80d684ece735bd6c880dc28937af9c02` |
+| `fdu_func133_typical.lib` | `73ab3d2ece4d1fc51b5e4c0eff21ef0f4b47f5a13709da05c0b31e1894ed5bae` | `7f7c09192be7c7870dda2b68e5932e714a70065527033e0660afaeb7807e6c30` |
+| `fdu_func133_fast.lib` | `290796f5eb6f42a73d45e0c865088bd2f8c5952dd45a84fd36d5ff05eb624389` | `5b2892ef5811b4690d2827d8a9d78bba48152479d022720859a1122daa4e7077` |
+| `fdu_shift_slow.lib` | `308933910359cf71d752c92cf976b69274153d33ac3b13098114f7504b6c4aff` | `d99a4dc9f445598ce76967b12fbde8d1cb443057cbd21b9ed7748b6cb207a39b` |
+| `fdu_shift_typical.lib` | `4dde5ae1e7e2b2a923cd2be4f1bc7474dc4c011bd88a0a532c8361e7ce68bdd8` | `47c041678aa5cc90ebe2c9992c8e97f6d14b7cd6012341ecdedd8f777639ce54` |
+| `fdu_shift_fast.lib` | `db6f493dfb8e1877d9afd9a7434d80c6456d8ea12a1484b6ce97647f425103c5` | `52d3e7eddf4d4b2237ca2e90efb56ad4e7123f105127d9ced4f6ad70363be0aa` |
+| `fdu_slow.spef` | `c4dca72d1924e17080eae640e5411a1df972496cf50491118c1ffbdded91f55f` | `0236de4111bb4ba42ac321df6cdfc749caf193b2bdb2ba33c86524d2aa172ecf` |
+| `fdu_typical.spef` | `1d149338cdf4b1e8bc8f4109722be6d6237f7be6a95ab1f2f5c148df1ce3ddd7` | `5d6b3956bda29d77cbf6166b068b700441bf3a72e61e7e725622e2077137cf4b` |
+| `fdu_fast.spef` | `ed764b0de8396a01ebdc62c22cf7383aea9b079bbaefae6a44d318baa1de7744` | `aabb50c0ad6cb6c9c50886a9de2ff6b384ccb03b26d127ba88bbcec726094adb` |
 
-The two revisions' LEF and constraints are the same, because the ECO changes nothing at the edge.
-The checksums of releases 1.1 and 1.0 are in the README at commit c84d734.
+The two revisions' LEF is the same, because the ECO changes nothing at the edge. Their resolved SDC
+files differ in one pin: the `out_clk` port delays refer to `u_out_fifo.hold_data[0][39]` in the
+base and to `u_out_fifo.hold_data[0][40]` in the ECO revision, the register nearest the mean
+`out_clk` arrival, which the ECO's routing moved by 4 ps (run 026). The checksums of release 1.2
+are in the README at commit 6a35088, and those of releases 1.1 and 1.0 at commit c84d734.
 
 ## Status
 
 Closed: the specification, the reference model, the RTL (frozen at commit 508451b), the
-self-checking testbench with twelve runs, the constraints for `func` and `shift`, the flow to GDS
-with scan, spare islands, clock trees, routing and a scripted clock ECO, the ECO revision as a
-metal-only change on the spares (its RTL and testbench patches in `eco/`, its own reference trace
-and its script on the frozen base database), release 1.0 (runs 008 and 009), and release 1.1
-(runs 010 to 013): the spare islands, the metal-only ECO, the layer XOR that limits the ECO to metal
-and via masks, the kit's extra DRC rules on both layouts, `make release` of both revisions from a
-clean clone with its hand-off views, and the comparison of those views with a second build, and
-release 1.2 (runs 014 to 018): the power breakdown, the clock buffer sizing, and both revisions
-under the power goal of 57.0 mW with every other target held.
+self-checking testbench with twelve runs, the constraints for `func`, `func133` and `shift`, the
+flow to GDS with scan, spare islands, clock trees, useful skew on the SRAM read paths, routing and a
+scripted clock ECO, the ECO revision as a metal-only change on the spares (its RTL and testbench
+patches in `eco/`, its own reference trace and its script on the frozen base database), release
+1.0 (runs 008 and 009), release 1.1 (runs 010 to 013: the spare islands, the metal-only ECO, the
+layer XOR, the kit's extra DRC rules, `make release` from a clean clone with its hand-off views and
+their comparison with a second build), release 1.2 (runs 014 to 018: the power breakdown, the clock
+buffer sizing, both revisions under the power goal of 57.0 mW), and release 1.3 (runs 019 to 028:
+the 133 MHz grade in `func133` for both revisions, with every other target held but the spare
+reach of one cell, below).
 
 Open and known:
 
-- Release 1.3 is in work and not released; what is open for it is listed in its section above.
-
+- **Missed in release 1.3:** one cell, the repair buffer `wire21194` in the 40 um channel between
+  `u_wt_ram2` and `u_wt_ram3`, lies 161.9 um from the nearest spare island, against the reach of
+  about 150 um, so `make check-spares` fails in both revisions and `make release` ends with exit
+  status 2 (run 027). Every other cell is within reach. A hard placement blockage over the far part
+  of each channel between the weight macros of one row is the fix that the cause points to; it
+  needs a new base, ECO revision and release, and was not made.
+- The ECO revision's hold at fast is +0.0006 ns beyond the 50 ps of hold uncertainty, on a path
+  through two spares into the FIFO SRAM's write data (run 025). The ECO script does not time hold,
+  so a later metal-only change near the FIFO could break it; only sign-off's `slack` check holds it.
+- The `func133` grade has +0.058 ns of setup slack at slow in sign-off. Every path under +0.3 ns is
+  an SRAM read, bound by the SRAMs' access time (6.73 to 6.77 ns at slow with derate); the clock
+  tree has 0.061 ns left under the skew limit of 0.6 ns (0.539 ns used, `make check-clocks`).
+- The clock ECO stage routes a partly extracted spare tie net three times to the same wires before
+  the final stage moves that spare input and routes it whole. It costs about 10 minutes a build.
+- The tree stage judges the skew steps on placement parasitics, which read the clock nets near the
+  corner-turn banks about 0.3 ns late; the routed steps in the clock ECO stage make up for it.
+  Routed skew is judged by `make check-clocks` after the flow.
+- The two revisions' resolved SDC files differ in one `out_clk` reference pin, since the ECO's
+  routing moved `out_clk`'s mean arrival by 4 ps (run 026). Their port delays are otherwise the same.
 - In a clean clone, sign-off's `lock` check is not applicable, since the specification's own copy
   of the limits is not beside a clone; it passes when run alone in the project's checkout.
-- The two builds whose views were compared (runs 013 and 017) ran on one machine with one set of tools. A build on
-  another machine has not been compared.
+- The builds whose views were compared (runs 013, 017 and 027) ran on one machine with one set of
+  tools. A build on another machine has not been compared.
 - The static drop is the block's own, with ideal supplies at its TopMetal1 straps. The chip's grid
   drop adds to it.
 - The timing models carry no on-chip variation. At the slow corner the block under its 5% derate
-  has less slack at its ports than the model shows, and the models' ideal edges leave out part of
-  the specified drive (run 009, `make handoff-check`). The integration notes say how to hold that
-  margin.
+  has up to 194 ps less slack at its ports than the model shows in `func` and `func133`, and 377 ps
+  at `core_rst_n` in `shift`, and the models' ideal edges leave out part of the specified drive
+  (run 027, `make handoff-check`). The integration notes say how to hold that margin.
 - Sign-off does not check density and does not look inside the kit's SRAM macros.
 - The hand-off check measures the LEF's antenna figures again from the final DEF, which is written
   from the same database, so it is a second reading of the same data rather than an independent
   source. No chip-level route has used the figures yet.
 - The 40 um channels between the weight macros of one row hold no spare island, and their far ends
-  are up to about 200 um from one. No routed cell lies more than 140 um from an island.
-- The 99 spare flops stay on the running clock and take 0.54 mW, with 0.21 mW more in their
-  own leaf buffers (run 014). Gating them was weighed and left out.
-- The worst clock-pin slew at typical is 128 ps against the limit of 150 ps. The clock ECO on the
-  routed base moves distant sinks onto leaves without checking the leaf's size, so a later base
-  change could use up that margin; sign-off's `clocks` check is what holds it.
-- The clock sizing is judged with placement parasitics, which read the skew about 0.1 ns low. The
-  routed skew is judged only by `make check-clocks` after the flow.
-- 1,844 flops are clocked while their output changes in under 1% of their cycles (3.9 mW, most in
-  the input parser's configuration and status registers), and the SRAMs' address and write-data
-  inputs toggle while the macros are idle. Neither was changed, since the RTL is frozen and the goal
-  is met.
+  are up to about 200 um from one; the cell above is the first placed that deep in one.
+- The 99 spare flops stay on the running clock and take 0.54 mW (runs 014 and 027). Gating them
+  was weighed and left out.
+- The worst clock-pin slew at typical is 132 ps against the limit of 150 ps. The clock ECO on the
+  routed base moves distant sinks onto leaves and adds capture-leaf stages without checking the
+  slew, so sign-off's `clocks` check is what holds that margin.
+- 1,844 flops are clocked while their output changes in under 1% of their cycles (3.9 mW, runs 014
+  and 027, most in the input parser's configuration and status registers), and the SRAMs' address and
+  write-data inputs toggle while the macros are idle. Neither was changed, since the RTL is frozen
+  and the goal is met.
 - The RTL's assertions are not disabled during reset.
 - The testbench's known weaknesses, and the mutants that survive, are listed for both revisions
   in the plan's Verification section.
@@ -316,8 +369,8 @@ its testbench's own checks, and the flow through placement with the floorplan ch
 | `make compare-views VIEWS_B=DIR` | compares the hand-off views of two builds by checksum; `make compare-views-selftest` shows it failing on an altered copy |
 | `make eco-bench` | every bench run of the ECO revision |
 | `make signoff` | both revisions from a clean checkout to GDS, each sign-off run, the project's own checks and the hand-off views with their checks (1 h 35 min in run 007) |
-| `make release` | the same with sign-off's release bars (2 h 39 min in run 017, beside two runs of `make drc-extra`) |
-| `make drc-extra` | sign-off's `drc` check with the kit's extra rules, on `DRC_EXTRA_JOBS` cores (8 by default), for one revision (3 h 33 min on the base on 3 cores in run 018; its latch-up part runs on one core) |
+| `make release` | the same with sign-off's release bars (2 h 43 min in run 027, beside two runs of `make drc-extra`) |
+| `make drc-extra` | sign-off's `drc` check with the kit's extra rules, on `DRC_EXTRA_JOBS` cores (8 by default), for one revision (2 h 46 min on the base on 3 cores in run 028; its latch-up part runs on one core) |
 | `make drc-extra-direct` | the kit's full deck run directly in KLayout, in deep or tiled mode, as a stand-in where sign-off cannot finish |
 | `make ci` | the test command |
 
