@@ -358,10 +358,12 @@ the final stage now fails on such a net, and moves the input to another tie cell
 both nets again.
 
 The release run found one more, after the review and the working build's runs (run 027). A wire
-buffer that ``repair_design`` adds at detailed placement, on a long net along the south macro row,
-was legalized into the 40 um channel between ``u_wt_ram2`` and ``u_wt_ram3``, 161.9 um from the
-nearest spare island, and ``make check-spares`` fails both revisions on it against its reach of
-150 um. The plan's Spare cells section had named those channels as out of reach; no cell had been
-placed that deep in one before. The fix that the cause points to, a hard placement blockage over
-the far part of each such channel, changes the base's placement and was not made in release 1.3;
-the miss is listed in the README.
+buffer that ``repair_design`` adds at detailed placement was legalized into the 40 um channel
+between ``u_wt_ram2`` and ``u_wt_ram3``, 161.9 um from the nearest spare island, and
+``make check-spares`` fails both revisions on it against its reach of 150 um. The buffer is on the
+scan-out net of chain 6, which runs about 1.9 mm from the chain's last flop, a spare flop in the
+south-east island, to ``scan_out[6]`` at the west end of the south edge. The plan's Spare cells
+section had named those channels as out of reach; no cell had been placed that deep in one before.
+The fixes that the cause points to, ending each chain near its scan-out port and a hard placement
+blockage over the far part of each such channel, change the base's placement and were not made in
+release 1.3; the miss is listed in the README.

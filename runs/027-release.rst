@@ -104,19 +104,24 @@ The cell out of reach
 ---------------------
 
 ``wire21194`` is a wire buffer that ``repair_design`` adds in the detailed placement stage (it first
-appears in ``7_detail.odb``). It is one of a chain on a long net along the south macro row, from
-``wire23424`` at (1579, 212) to ``wire23388`` at (1323, 136), and legalization put it at (1333, 60),
-inside the 40 um channel between ``u_wt_ram2`` (to x = 1311.0) and ``u_wt_ram3`` (from x = 1351.2).
-The nearest island, number 91 at (1325.5, 224.0), is 161.9 um away. The plan's Spare cells section
-already says that these channels hold no island and that their far ends are up to about 200 um from
-one; until this release no cell had been placed that deep in one. The requirement is every cell
-within about 150 um, and the project's check holds 150 um, so this is a miss. It was not seen in the
-working build because ``check-spares`` was not run there after run 024.
+appears in ``7_detail.odb``). Read in the final database, it is one of six buffers on the scan-out
+net of chain 6. That chain ends at the spare flop ``spare_i002_sdfrbpq_0`` in the south-east island,
+at (2340, 113), and its port ``scan_out[6]`` lies at the west end of the south edge, at (487, 0):
+about 1.9 mm of wire. The buffers run along the top of the south macro row (y = 212), and
+legalization put this one at (1333, 60), inside the 40 um channel between ``u_wt_ram2`` (to
+x = 1311.0) and ``u_wt_ram3`` (from x = 1351.2). The nearest island, number 91 at (1325.5, 224.0),
+is 161.9 um away. The plan's Spare cells section already says that these channels hold no island
+and that their far ends are up to about 200 um from one; until this release no cell had been placed
+that deep in one. The target is every cell within about 150 um of an island, and the project's
+check holds 150 um, so this is a miss. It was not seen in the working build because
+``check-spares`` was not run there after run 024.
 
-A fix was not tried in this session. The one that the cause points to is a hard placement blockage
-over the far part of each 40 um channel between the weight macros of one row, so that no stage can
-put a cell out of an island's reach there. It changes the base's placement, and so needs a new
-base, a new ECO revision and a new release.
+No fix was tried in this session. The cause points to two, each of which changes the base's
+placement and so needs a new base, ECO revision and release:
+
+- end each scan chain at a flop near its scan-out port, so that no scan-out net crosses the die;
+- a hard placement blockage over the far part of each 40 um channel between the weight macros of
+  one row, so that no stage can put a cell out of an island's reach there.
 
 Hand-off views
 --------------

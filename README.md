@@ -37,13 +37,15 @@ equals that of the working build's runs 024 and 025. The clone's final databases
 PASS). Every own check, hand-off check, self-test and trial passed in the clone but one:
 
 - **`make check-spares` fails in both revisions.** `wire21194`, an `sg13g2_buf_8` that the
-  detailed placement stage's `repair_design` adds on a long net along the south macro row, was
-  legalized into the 40 um channel between `u_wt_ram2` and `u_wt_ram3`, 161.9 um from the nearest
-  island (island 91), against the reach of 150 um. Every other cell is within reach. The plan had
-  named these channels as out of reach; this is the first release with a cell that deep in one.
-  The fix that the cause points to, a hard placement blockage over the far part of each such
-  channel, changes the base's placement and needs a new base, ECO revision and release; it was not
-  made. `make release` therefore ended with exit status 2, for this check alone (run 027).
+  detailed placement stage's `repair_design` adds, was legalized into the 40 um channel between
+  `u_wt_ram2` and `u_wt_ram3`, 161.9 um from the nearest island (island 91), against the reach of
+  150 um. Every other cell is within reach. It is one of six buffers on the scan-out net of chain
+  6, which runs about 1.9 mm from the chain's last flop, a spare flop in the south-east island, to
+  `scan_out[6]` at the west end of the south edge. The plan had named these channels as out of
+  reach; this is the first release with a cell that deep in one. The fixes that the cause points
+  to, ending each chain near its scan-out port and a hard placement blockage over the far part of
+  each such channel, change the base's placement and need a new base, ECO revision and release;
+  they were not made. `make release` therefore ended with exit status 2, for this check alone (run 027).
 
 Run 028 ran the kit's extra DRC rules on both GDS files: `PASS drc`, 0 markers on 862 rules in each. Later commits add records and
 documents only.
@@ -281,9 +283,10 @@ Open and known:
 - **Missed in release 1.3:** one cell, the repair buffer `wire21194` in the 40 um channel between
   `u_wt_ram2` and `u_wt_ram3`, lies 161.9 um from the nearest spare island, against the reach of
   about 150 um, so `make check-spares` fails in both revisions and `make release` ends with exit
-  status 2 (run 027). Every other cell is within reach. A hard placement blockage over the far part
-  of each channel between the weight macros of one row is the fix that the cause points to; it
-  needs a new base, ECO revision and release, and was not made.
+  status 2 (run 027). Every other cell is within reach. The buffer is on chain 6's scan-out net,
+  about 1.9 mm long. Ending each chain near its scan-out port, and a hard placement blockage over
+  the far part of each channel between the weight macros of one row, are the fixes that the cause
+  points to; they need a new base, ECO revision and release, and were not made.
 - The ECO revision's hold at fast is +0.0006 ns beyond the 50 ps of hold uncertainty, on a path
   through two spares into the FIFO SRAM's write data (run 025). The ECO script does not time hold,
   so a later metal-only change near the FIFO could break it; only sign-off's `slack` check holds it.
