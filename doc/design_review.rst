@@ -364,6 +364,7 @@ between ``u_wt_ram2`` and ``u_wt_ram3``, 161.9 um from the nearest spare island,
 scan-out net of chain 6, which runs about 1.9 mm from the chain's last flop, a spare flop in the
 south-east island, to ``scan_out[6]`` at the west end of the south edge. The plan's Spare cells
 section had named those channels as out of reach; no cell had been placed that deep in one before.
-The fixes that the cause points to, ending each chain near its scan-out port and a hard placement
-blockage over the far part of each such channel, change the base's placement and were not made in
+Every scan port lies in the gap between ``u_ct_bank3`` and ``u_wt_ram2``, so the eastern chains'
+scan nets run along the south macro row. The fix that the cause points to, a hard placement
+blockage over the far part of each such channel, changes the base's placement and was not made in
 release 1.3; the miss is listed in the README.

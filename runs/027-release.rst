@@ -116,12 +116,17 @@ that deep in one. The target is every cell within about 150 um of an island, and
 check holds 150 um, so this is a miss. It was not seen in the working build because
 ``check-spares`` was not run there after run 024.
 
-No fix was tried in this session. The cause points to two, each of which changes the base's
-placement and so needs a new base, ECO revision and release:
+All 16 scan ports lie in the 100 um gap between ``u_ct_bank3`` and ``u_wt_ram2`` on the south edge
+(x = 442 to 511), while the stitch stage cuts the ``core_clk`` flops into strips from west to east
+and starts and ends each chain at the south edge of its own strip. The scan-in and scan-out nets of
+the eastern chains therefore run up to about 1.9 mm along the south macro row, and their repair
+buffers can land in the channels between its macros.
 
-- end each scan chain at a flop near its scan-out port, so that no scan-out net crosses the die;
-- a hard placement blockage over the far part of each 40 um channel between the weight macros of
-  one row, so that no stage can put a cell out of an island's reach there.
+No fix was tried in this session. The one that the cause points to is a hard placement blockage
+over the far part of each 40 um channel between the weight macros of one row, so that no stage can
+put a cell out of an island's reach there. Spreading the scan ports along the south edge would
+shorten those nets too, but it moves pins of the hand-off LEF. Either changes the base's placement,
+and so needs a new base, ECO revision and release.
 
 Hand-off views
 --------------

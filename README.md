@@ -42,10 +42,11 @@ PASS). Every own check, hand-off check, self-test and trial passed in the clone 
   150 um. Every other cell is within reach. It is one of six buffers on the scan-out net of chain
   6, which runs about 1.9 mm from the chain's last flop, a spare flop in the south-east island, to
   `scan_out[6]` at the west end of the south edge. The plan had named these channels as out of
-  reach; this is the first release with a cell that deep in one. The fixes that the cause points
-  to, ending each chain near its scan-out port and a hard placement blockage over the far part of
-  each such channel, change the base's placement and need a new base, ECO revision and release;
-  they were not made. `make release` therefore ended with exit status 2, for this check alone (run 027).
+  reach; this is the first release with a cell that deep in one. All 16 scan ports sit in the gap
+  between `u_ct_bank3` and `u_wt_ram2`, so the eastern chains' scan nets run along the south macro
+  row. The fix that the cause points to, a hard placement blockage over the far part of each such
+  channel, changes the base's placement and needs a new base, ECO revision and release; it was not
+  made. `make release` therefore ended with exit status 2, for this check alone (run 027).
 
 Run 028 ran the kit's extra DRC rules on both GDS files: `PASS drc`, 0 markers on 862 rules in each. Later commits add records and
 documents only.
@@ -284,9 +285,9 @@ Open and known:
   `u_wt_ram2` and `u_wt_ram3`, lies 161.9 um from the nearest spare island, against the reach of
   about 150 um, so `make check-spares` fails in both revisions and `make release` ends with exit
   status 2 (run 027). Every other cell is within reach. The buffer is on chain 6's scan-out net,
-  about 1.9 mm long. Ending each chain near its scan-out port, and a hard placement blockage over
-  the far part of each channel between the weight macros of one row, are the fixes that the cause
-  points to; they need a new base, ECO revision and release, and were not made.
+  about 1.9 mm long, since every scan port sits at the west end of the south edge. A hard placement
+  blockage over the far part of each channel between the weight macros of one row is the fix that
+  the cause points to; it needs a new base, ECO revision and release, and was not made.
 - The ECO revision's hold at fast is +0.0006 ns beyond the 50 ps of hold uncertainty, on a path
   through two spares into the FIFO SRAM's write data (run 025). The ECO script does not time hold,
   so a later metal-only change near the FIFO could break it; only sign-off's `slack` check holds it.
