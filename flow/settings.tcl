@@ -120,6 +120,11 @@ set spare_reset_register {u_advance.weight_read_first$_*}
 set spare_pitch 200.0
 set spare_reach 150.0
 set spare_macro_clearance 15.0
+# Rows farther than spare_reach less spare_block_margin um from every
+# island get a hard placement blockage; at most spare_block_limit percent
+# of the row length may be blocked
+set spare_block_margin 5.0
+set spare_block_limit 1.0
 set spare_dense_registers {u_advance.early_* u_advance.weight_* u_parser.weight_*}
 set spare_dense_grid {4 3}
 set spare_dense_pitch 70.0

@@ -308,5 +308,58 @@ for number, (x, y, origin) in enumerate(sites):
 report(f"{len(sites)} islands, {flop_count} spare flops, {spare_area:.0f} um2 of spares, "
        f"{100 * spare_area / cell_area:.2f}% of the {cell_area:.0f} um2 of standard cells")
 
+# Rows out of every island's reach, the far ends of the channels between
+# the weight macros of one row among them, get a hard placement blockage,
+# so that no later stage (repair buffers, the tree, hold cells) puts a cell
+# there. Reach is measured from each island's centre, the mean of its
+# cells' centres, as make check-spares measures it, less a margin of
+# spare_block_margin um for the step of the row points.
+block_margin = float(setting("spare_block_margin"))
+block_reach = reach - block_margin
+centres = {}
+for inst in block.getInsts():
+    name = inst.getName()
+    if name.startswith("spare_i"):
+        centres.setdefault(name.split("_")[1], []).append(centre(inst))
+island_centres = [(sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
+                  for points in centres.values()]
+if len(island_centres) != len(sites):
+    fail(f"{len(island_centres)} island centres for {len(sites)} islands")
+blocked_length = 0.0
+row_length = 0.0
+blockages = 0
+for row in block.getRows():
+    box = row.getBBox()
+    y = (box.yMin() + box.yMax()) / 2 / micron
+    row_left, row_right = box.xMin() / micron, box.xMax() / micron
+    row_length += row_right - row_left
+    covered = []
+    for island_x, island_y in island_centres:
+        dy = abs(island_y - y)
+        if dy < block_reach:
+            half = math.sqrt(block_reach ** 2 - dy ** 2)
+            covered.append((island_x - half, island_x + half))
+    covered.sort()
+    gaps = []
+    position = row_left
+    for left, right in covered:
+        if left > position:
+            gaps.append((position, min(left, row_right)))
+        position = max(position, right)
+        if position >= row_right:
+            break
+    if position < row_right:
+        gaps.append((position, row_right))
+    for left, right in gaps:
+        if right - left <= 0:
+            continue
+        odb.dbBlockage_create(block, int(left * micron), box.yMin(), int(math.ceil(right * micron)), box.yMax())
+        blocked_length += right - left
+        blockages += 1
+report(f"{blockages} placement blockages over {blocked_length:.0f} um of rows out of "
+       f"{block_reach:.0f} um of every island, {100 * blocked_length / row_length:.2f}% of {row_length:.0f} um of rows")
+if blocked_length > float(setting("spare_block_limit")) / 100 * row_length:
+    fail(f"blockages over {100 * blocked_length / row_length:.2f}% of the rows, over spare_block_limit")
+
 design.writeDb(os.path.join(flow_dir, "6_spares.odb"))
 report(f"wrote {flow_dir}/6_spares.odb")
