@@ -367,4 +367,6 @@ section had named those channels as out of reach; no cell had been placed that d
 Every scan port lies in the gap between ``u_ct_bank3`` and ``u_wt_ram2``, so the eastern chains'
 scan nets run along the south macro row. The fix that the cause points to, a hard placement
 blockage over the far part of each such channel, changes the base's placement and was not made in
-release 1.3; the miss is listed in the README.
+release 1.3; the miss is listed in the README. The flow has it since (commit 77caa21): both
+revisions pass sign-off and ``check-spares`` in a working build, farthest cell 143.1 um (run 029).
+No release has been made with it.

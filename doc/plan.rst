@@ -842,8 +842,12 @@ between the weight macros of one row are narrower than an island, so they hold n
 ends are up to about 200 um from one. In release 1.3 a wire buffer of the detailed placement stage's repair,
 on the 1.9 mm scan-out net of chain 6, was legalized into the channel between ``u_wt_ram2`` and
 ``u_wt_ram3``, 161.9 um from the nearest island, and ``make check-spares`` fails on it (run 027).
-A hard placement blockage over the far part of each such channel would keep every cell in reach;
-it is not in the flow yet. A denser block of 4 by 3 islands, 70 um apart, is centred on the registers that the
+Since then (commit 77caa21, run 029) the spares stage puts a hard
+placement blockage over every row segment farther than ``spare_reach`` less ``spare_block_margin``
+(5 um) from every island's centre, and fails if that covers more than ``spare_block_limit`` (1%) of
+the rows. On the base it blocks the far ends of both channels and five slivers of under 2 um at the
+west core edge, 0.15% of the rows, and the farthest cell is 143.1 um from an island. Release 1.3
+was made before this change. A denser block of 4 by 3 islands, 70 um apart, is centred on the registers that the
 weight slot reads (``u_advance.early_*``, ``u_advance.weight_*`` and ``u_parser.weight_*``), where the
 advance control, the weight read stage and the logic of the weight macros' write enables meet. Grid
 points inside that block are left out.

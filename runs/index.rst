@@ -271,3 +271,12 @@ runs.
      - -
      - 0
      - -
+   * - 029
+     - 77caa21
+     - placement blockages over the rows out of every spare island's reach, working build, both revisions: ``SIGNOFF PASS`` (30 and 31 passed), ``check-spares`` PASS (farthest cell 143.1 um), ``func133`` +0.085 ns; not a release
+     - +0.918 (``func133`` +0.085)
+     - 0
+     - +0.023 (fast); ECO +0.021
+     - 0
+     - 0
+     - 0.925

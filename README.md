@@ -10,8 +10,11 @@ The specification is [doc/plan.rst](doc/plan.rst) with [doc/interface.rst](doc/i
 Release 1.3 is commit 6a35088. Both revisions pass sign-off under `--release` from a clean clone
 (run 027). One target is missed: a single repair buffer lies 161.9 um from the nearest spare island,
 against about 150 um, so `make check-spares`, and with it `make release`, fails (see Release 1.3).
-The figures in this README come from runs 024 to 028, made from commits 49f3520 to 6a35088, whose
-layouts are the same; the commits after 6a35088 add records and documents only.
+Since the release, the flow (commit 77caa21) puts a placement blockage over the rows that no spare
+island reaches. In a working build both revisions then pass sign-off with every cell within
+143.1 um of an island and `func133` at +0.085 ns (run 029); no release has been made from it.
+The release figures in this README come from runs 024 to 028, made from commits 49f3520 to
+6a35088, whose layouts are the same; those of the fix come from run 029.
 
 ![Placed fdu with its spare islands](runs/027-release.png)
 
@@ -46,10 +49,12 @@ PASS). Every own check, hand-off check, self-test and trial passed in the clone 
   between `u_ct_bank3` and `u_wt_ram2`, so the eastern chains' scan nets run along the south macro
   row. The fix that the cause points to, a hard placement blockage over the far part of each such
   channel, changes the base's placement and needs a new base, ECO revision and release; it was not
-  made. `make release` therefore ended with exit status 2, for this check alone (run 027).
+  made. `make release` therefore ended with exit status 2, for this check alone (run 027). The
+  flow has the blockage since (commit 77caa21, run 029), but no release has been made with it.
 
-Run 028 ran the kit's extra DRC rules on both GDS files: `PASS drc`, 0 markers on 862 rules in each. Later commits add records and
-documents only.
+Run 028 ran the kit's extra DRC rules on both GDS files: `PASS drc`, 0 markers on 862 rules in
+each. Later commits add records and documents, and the spare-reach blockage of run 029 (commit
+77caa21), which changes the layouts and has not been released.
 
 The RTL is still frozen at commit 508451b: the 20 worst paths are SRAM reads with at most one gate
 after the SRAM, so no RTL change was called for, and the testbench and its cases are as in release
@@ -199,7 +204,7 @@ in run 009.
 | Utilization, 1.6:1 outline | 53% | 52.3% | 52.3% | sign-off `placement` |
 | Die area, the outline fixed at RTL freeze | <= 3,795,800 um2 | 2,455.20 x 1,546.02 um = 3,795,788 um2 | same | sign-off `goals` |
 | Cells (the specification's ceiling) | <= 64,000 | 41,776 logic cells synthesized, 59,167 placed, 2,376 of them spares | 59,167 placed | sign-off `size`, `placement` |
-| Spare islands | every cell within about 150 um | **missed:** 99 islands, 2.9% of the cell area, one cell 161.9 um from an island | 35 spares used; the same cell | `make check-spares` (FAIL) |
+| Spare islands | every cell within about 150 um | **missed:** 99 islands, 2.9% of the cell area, one cell 161.9 um from an island (143.1 um in run 029, after the release) | 35 spares used; the same cell | `make check-spares` (FAIL) |
 | ECO: cells added, moved, resized or removed | 0 (metal only) | | 0, 0, 0, 0; 107 nets rerouted | sign-off `frozen` |
 | ECO: mask layers that differ from the base | metal and via only | | Metal1 to Metal5, Via1 to Via4 | `make eco-xor` |
 | ECO: equivalence with the ECO RTL | proved | | proved | sign-off `equiv` |
@@ -281,15 +286,19 @@ reach of one cell, below).
 
 Open and known:
 
-- **Missed in release 1.3:** one cell, the repair buffer `wire21194` in the 40 um channel between
+- **Missed in release 1.3, fixed in the flow, not released:** one cell, the repair buffer `wire21194` in the 40 um channel between
   `u_wt_ram2` and `u_wt_ram3`, lies 161.9 um from the nearest spare island, against the reach of
   about 150 um, so `make check-spares` fails in both revisions and `make release` ends with exit
   status 2 (run 027). Every other cell is within reach. The buffer is on chain 6's scan-out net,
-  about 1.9 mm long, since every scan port sits at the west end of the south edge. A hard placement
-  blockage over the far part of each channel between the weight macros of one row is the fix that
-  the cause points to; it needs a new base, ECO revision and release, and was not made.
-- The ECO revision's hold at fast is +0.0006 ns beyond the 50 ps of hold uncertainty, on a path
-  through two spares into the FIFO SRAM's write data (run 025). The ECO script does not time hold,
+  about 1.9 mm long, since every scan port sits at the west end of the south edge. Since commit 77caa21 the
+  spares stage puts a hard placement blockage over every row segment out of an island's reach (the
+  far ends of the channels between the weight macros of one row, 0.15% of the rows). In a working
+  build both revisions then pass sign-off and `check-spares` (farthest cell 143.1 um), `func133`
+  setup is +0.085 ns and the ECO revision's hold at fast +0.021 ns (run 029). `make release` from a
+  clean clone, the hand-off views, `scan-sim`, `xcheck` and the kit's extra DRC rules have not run
+  on those layouts.
+- The ECO revision's hold at fast is +0.0006 ns in release 1.3 (+0.021 ns in run 029) beyond the
+  50 ps of hold uncertainty, on a path through two spares into the FIFO SRAM's write data (run 025). The ECO script does not time hold,
   so a later metal-only change near the FIFO could break it; only sign-off's `slack` check holds it.
 - The `func133` grade has +0.058 ns of setup slack at slow in sign-off. Every path under +0.3 ns is
   an SRAM read, bound by the SRAMs' access time (6.73 to 6.77 ns at slow with derate); the clock
@@ -364,7 +373,7 @@ its testbench's own checks, and the flow through placement with the floorplan ch
 | `make handoff` | the base revision's hand-off views in `build/handoff/base`: GDS, LEF, netlists, SDC for each mode, Liberty for each mode and corner, SPEF for each corner; with `REVISION=eco`, the ECO revision's in `build/handoff/eco` |
 | `make handoff-check` | checks that the hand-off views agree in ports, outline, clocks, arcs, supplies, limits and antenna figures, and times each model against the block; `make handoff-check-selftest` shows it failing on damaged copies |
 | `make handoff-trial` | the LEF and the slow model of `func` and of `func133` in a trial top, with the block as a macro; `make handoff-trial-fault` shows it failing on a model with plain supply pins |
-| `make spares` | the base's spare islands, placed after global placement |
+| `make spares` | the base's spare islands, placed after global placement, and placement blockages over the rows that no island reaches |
 | `make check-spares` | checks each island's mix, ties, `dont_touch`, spare flops (register-tree leaf, core reset, scan chain) and reach; `make check-spares-selftest` shows it failing on damaged copies |
 | `make power-breakdown` | sign-off's power run of the revision by unit and class, with clock buffers, idle flops, SRAM enables and drive strengths, in `reports/power_breakdown.txt`; `make power-breakdown-selftest` shows it failing on a power table that lost a row |
 | `make release-picture` | the placed cells by unit, the SRAMs and the spare islands, in `build/flow/reports/release.png` |
