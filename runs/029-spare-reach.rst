@@ -92,6 +92,9 @@ PASS in every mode. ``make eco-xor``: PASS, the same nine metal and via layers d
 Not run
 -------
 
+Afterwards ``make scan-sim`` and ``make xcheck`` ran on the base's final netlist: ``SCAN PASS: 8
+chains, 6157 flops`` and ``XCHECK PASS``, without their faults; neither ran on the ECO revision's
+netlist.
+
 This is a working build, not a release: ``make release`` from a clean clone, the hand-off views
-and their checks, ``scan-sim``, ``xcheck``, ``power-breakdown`` and the kit's extra DRC rules have
-not run on these layouts.
+and their checks, ``power-breakdown`` and the kit's extra DRC rules have not run on these layouts.

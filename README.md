@@ -294,9 +294,9 @@ Open and known:
   spares stage puts a hard placement blockage over every row segment out of an island's reach (the
   far ends of the channels between the weight macros of one row, 0.15% of the rows). In a working
   build both revisions then pass sign-off and `check-spares` (farthest cell 143.1 um), `func133`
-  setup is +0.085 ns and the ECO revision's hold at fast +0.021 ns (run 029). `make release` from a
-  clean clone, the hand-off views, `scan-sim`, `xcheck` and the kit's extra DRC rules have not run
-  on those layouts.
+  setup is +0.085 ns and the ECO revision's hold at fast +0.021 ns (run 029). `scan-sim` and `xcheck`
+  passed on the base's netlist. `make release` from a clean clone, the hand-off views, those two
+  checks on the ECO revision and the kit's extra DRC rules have not run on those layouts.
 - The ECO revision's hold at fast is +0.0006 ns in release 1.3 (+0.021 ns in run 029) beyond the
   50 ps of hold uncertainty, on a path through two spares into the FIFO SRAM's write data (run 025). The ECO script does not time hold,
   so a later metal-only change near the FIFO could break it; only sign-off's `slack` check holds it.
