@@ -135,7 +135,9 @@ The runs of release 1.3 are 019 to 028 (run table in [runs/index.rst](runs/index
 timed release 1.2, runs 020 to 022 built three bases at 7.5 ns (the last missed by 0.022 ns, in
 `runs/022-worst-paths.txt`), run 023 was the ECO on run 022's base, runs 024 and 025 the final base
 and ECO revision in the working build (the 20 worst paths in `runs/024-worst-paths.txt`), run 026
-their hand-off views, run 027 the release and run 028 the extra DRC rules.
+their hand-off views, run 027 the release and run 028 the extra DRC rules, and run 029 the spare-reach
+blockages after the release. `.ci/run` passed on fresh clones with an empty HOME of commits 048d3e3
+(638 s) and 8f33b00 (705 s), the latter with the blockages in the flow.
 
 ## Release 1.2
 
