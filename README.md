@@ -48,8 +48,8 @@ PASS). Every own check, hand-off check, self-test and trial passed in the clone 
   reach; this is the first release with a cell that deep in one. All 16 scan ports sit in the gap
   between `u_ct_bank3` and `u_wt_ram2`, so the eastern chains' scan nets run along the south macro
   row. The fix that the cause points to, a hard placement blockage over the far part of each such
-  channel, changes the base's placement and needs a new base, ECO revision and release; it was not
-  made. `make release` therefore ended with exit status 2, for this check alone (run 027). The
+  channel, changes the base's placement and needs a new base, ECO revision and release; it is not
+  in release 1.3. `make release` therefore ended with exit status 2, for this check alone (run 027). The
   flow has the blockage since (commit 77caa21, run 029), but no release has been made with it.
 
 Run 028 ran the kit's extra DRC rules on both GDS files: `PASS drc`, 0 markers on 862 rules in
