@@ -116,7 +116,7 @@ set spare_mix {
 }
 set spare_tie sg13g2_tielo
 set spare_tie_fanout 8
-set spare_reset_register {u_advance.weight_read_first$_*}
+set spare_reset_register {u_weight_store.access_read_north$_*}
 set spare_pitch 200.0
 set spare_reach 150.0
 set spare_macro_clearance 15.0

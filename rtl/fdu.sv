@@ -310,7 +310,6 @@ module fdu (
     .out_clk             (out_clk),
     .out_reset_n         (out_reset_n),
     .core_rst_n          (core_rst_n),
-    .out_rst_n           (out_rst_n),
     .test_mode           (test_mode),
     .scan_en             (scan_en),
     .frame_header_valid  (frame_header_valid),

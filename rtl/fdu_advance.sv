@@ -112,8 +112,11 @@ module fdu_advance (
     end
   end
 
+  // Reset the copies and registers that drive the weight macros on a clock edge
+  // The macros keep their contents through a core reset, so their pins may change only at a clock edge. An
+  // asynchronous clear would change them between edges.
   (* keep *)
-  always_ff @(posedge core_clk or negedge core_reset_n) begin
+  always_ff @(posedge core_clk) begin
     if (!core_reset_n) begin
       advance_north <= 1'b0;
     end else begin
@@ -122,7 +125,7 @@ module fdu_advance (
   end
 
   (* keep *)
-  always_ff @(posedge core_clk or negedge core_reset_n) begin
+  always_ff @(posedge core_clk) begin
     if (!core_reset_n) begin
       advance_south <= 1'b0;
     end else begin
@@ -147,7 +150,9 @@ module fdu_advance (
   assign read_start = read_step & frame_start;
 
   // Step through elements, passes, channels and buffers
-  always_ff @(posedge core_clk or negedge core_reset_n) begin
+  // The position and the weight stages reach the weight slot, so they reset on a clock edge like the weight read
+  // stage.
+  always_ff @(posedge core_clk) begin
     if (!core_reset_n) begin
       read_element <= '0;
       read_pass <= 1'b0;
@@ -194,7 +199,7 @@ module fdu_advance (
   end
 
   // Delay the weight reads to meet the rotated samples at the lanes
-  always_ff @(posedge core_clk or negedge core_reset_n) begin
+  always_ff @(posedge core_clk) begin
     if (!core_reset_n) begin
       weight_stage_valid <= '0;
       weight_stage_step[0] <= '0;
@@ -214,8 +219,9 @@ module fdu_advance (
   assign stage3_group_next = stage3_channel[5:2] + {3'd0, &stage3_channel[1:0]};
 
   // Weight read stage
-  // The last step of pass 1 also reads element 0 of the next channel from pair 0.
-  always_ff @(posedge core_clk or negedge core_reset_n) begin
+  // The last step of pass 1 also reads element 0 of the next channel from pair 0. The stage drives the weight
+  // macros, so it resets on a clock edge.
+  always_ff @(posedge core_clk) begin
     if (!core_reset_n) begin
       weight_read_valid <= 1'b0;
       weight_read_pass <= 1'b0;
@@ -260,7 +266,7 @@ module fdu_advance (
   assign early_consume = advance_north & weight_read_valid & weight_read_first;
   assign early_hit = early_valid & (weight_write[0] | weight_write[1]) & (weight_address == early_address);
 
-  always_ff @(posedge core_clk or negedge core_reset_n) begin
+  always_ff @(posedge core_clk) begin
     if (!core_reset_n) begin
       early_valid <= 1'b0;
       early_address <= '0;

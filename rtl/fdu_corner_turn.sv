@@ -72,9 +72,10 @@ module fdu_corner_turn (
   end
 
   // Mark a buffer full at frame completion and free it at its last read
+  // The flags reach the weight slot, so they reset on a clock edge.
   assign complete_buffer = sample_write ? sample_buffer : last_write_buffer;
 
-  always_ff @(posedge core_clk or negedge core_reset_n) begin
+  always_ff @(posedge core_clk) begin
     if (!core_reset_n) begin
       buffer_full <= '0;
       buffer_frame_number <= '0;

@@ -6,7 +6,6 @@ module fdu_out_fifo (
   input  logic        out_clk,
   input  logic        out_reset_n,
   input  logic        core_rst_n,
-  input  logic        out_rst_n,
   input  logic        test_mode,
   input  logic        scan_en,
 
@@ -61,27 +60,6 @@ module fdu_out_fifo (
     end
   endfunction
 
-  // Reset both pointers on either reset
-  logic both_rst_n;
-  logic core_pointer_reset_n;
-  logic out_pointer_reset_n;
-
-  assign both_rst_n = core_rst_n & out_rst_n;
-
-  fdu_reset_sync u_core_pointer_reset (
-    .clock       (core_clk),
-    .reset_in_n  (both_rst_n),
-    .test_mode   (test_mode),
-    .reset_out_n (core_pointer_reset_n)
-  );
-
-  fdu_reset_sync u_out_pointer_reset (
-    .clock       (out_clk),
-    .reset_in_n  (both_rst_n),
-    .test_mode   (test_mode),
-    .reset_out_n (out_pointer_reset_n)
-  );
-
   // FIFO memory
   logic        fifo_write;
   logic [31:0] write_data;
@@ -135,7 +113,7 @@ module fdu_out_fifo (
   logic        reply_write;
 
   // Bring the output reset into core_clk
-  // The flag clears one edge after out_reset_n releases, so the framer resumes only after both pointer resets have released.
+  // The flag clears one edge after out_reset_n releases, so the framer resumes only after the read side has left reset.
   always_ff @(posedge out_clk or negedge out_reset_n) begin
     if (!out_reset_n) begin
       output_reset_flag <= 1'b1;
@@ -151,9 +129,9 @@ module fdu_out_fifo (
     .data_out (output_down)
   );
 
-  // Hold writes until the pointer reset releases
-  always_ff @(posedge core_clk or negedge core_pointer_reset_n) begin
-    if (!core_pointer_reset_n) begin
+  // Hold writes until the reset releases
+  always_ff @(posedge core_clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
       pointer_ready <= 1'b0;
     end else begin
       pointer_ready <= 1'b1;
@@ -163,7 +141,7 @@ module fdu_out_fifo (
   // Bring the read pointer and filler count into core_clk
   fdu_sync #(.WIDTH(9)) u_read_pointer_sync (
     .clock    (core_clk),
-    .reset_n  (core_pointer_reset_n),
+    .reset_n  (core_reset_n),
     .data_in  (read_gray),
     .data_out (read_gray_core)
   );
@@ -180,10 +158,12 @@ module fdu_out_fifo (
   assign used_words = write_pointer - read_pointer_core;
 
   // Choose the word to write
-  // A reply starts only between packets and only with room, so replies cannot overflow a FIFO that the output holds up.
+  // A reply starts between packets, ahead of a queued header, and otherwise only with room. The header goes
+  // without room, so the reply must not wait for room behind it. Replies alone cannot then overflow a FIFO that
+  // the output holds up.
   assign write_allowed = pointer_ready && !output_down;
   assign between_packets = !packet_open && !reply_active;
-  assign reply_start = between_packets && reply_waiting && write_allowed && fifo_room;
+  assign reply_start = between_packets && reply_waiting && write_allowed && (fifo_room || header_count != 2'd0);
   assign reply_drop = between_packets && reply_waiting && output_down;
   assign header_start = between_packets && !reply_start && (header_count != 2'd0) && (write_allowed || output_down);
   assign header_write = header_start && write_allowed;
@@ -274,8 +254,13 @@ module fdu_out_fifo (
   assign status_busy = reply_waiting;
 
   // Advance the write pointer
-  always_ff @(posedge core_clk or negedge core_pointer_reset_n) begin
-    if (!core_pointer_reset_n) begin
+  // An output reset clears it on a core_clk edge, through output_down, so that no core_clk register sees that
+  // reset between edges.
+  always_ff @(posedge core_clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      write_pointer <= '0;
+      write_gray <= '0;
+    end else if (output_down) begin
       write_pointer <= '0;
       write_gray <= '0;
     end else if (fifo_write) begin
@@ -307,6 +292,7 @@ module fdu_out_fifo (
   logic        issued_filler;
   logic        capture_valid;
   logic        capture_filler;
+  logic        incoming_valid;
   logic [31:0] capture_data;
   logic [10:0] packet_remaining;
 
@@ -324,7 +310,7 @@ module fdu_out_fifo (
 
   fdu_sync #(.WIDTH(9)) u_write_pointer_sync (
     .clock    (out_clk),
-    .reset_n  (out_pointer_reset_n),
+    .reset_n  (out_reset_n),
     .data_in  (write_gray),
     .data_out (write_gray_out)
   );
@@ -345,8 +331,12 @@ module fdu_out_fifo (
   assign read_issue = queue_room && !fifo_empty && !closing && core_running;
   assign filler_issue = queue_room && closing && (packet_remaining > {9'd0, in_flight});
 
-  always_ff @(posedge out_clk or negedge out_pointer_reset_n) begin
-    if (!out_pointer_reset_n) begin
+  // Clear the read pointer on an out_clk edge once the core reset is seen
+  always_ff @(posedge out_clk or negedge out_reset_n) begin
+    if (!out_reset_n) begin
+      read_pointer <= '0;
+      read_gray <= '0;
+    end else if (!core_running) begin
       read_pointer <= '0;
       read_gray <= '0;
     end else if (read_issue) begin
@@ -365,7 +355,7 @@ module fdu_out_fifo (
     end else begin
       issued_valid <= read_issue || filler_issue;
       issued_filler <= filler_issue;
-      capture_valid <= issued_valid;
+      capture_valid <= issued_valid && (issued_filler || core_running);
       capture_filler <= issued_filler;
     end
   end
@@ -375,6 +365,11 @@ module fdu_out_fifo (
     capture_data <= read_data;
   end
 
+  // Drop words read from the macro once the core reset is seen
+  // A core reset can write the macro at an undefined address as it clears the write side, so a word read after
+  // the reset began never enters a packet. Filler then closes the packet.
+  assign incoming_valid = capture_valid && (capture_filler || core_running);
+
   // Count packet words as they enter the queue
   assign incoming_data = capture_filler ? FILLER : capture_data;
   assign incoming_header = (packet_remaining == 11'd0);
@@ -383,7 +378,7 @@ module fdu_out_fifo (
   always_ff @(posedge out_clk or negedge out_reset_n) begin
     if (!out_reset_n) begin
       packet_remaining <= '0;
-    end else if (capture_valid) begin
+    end else if (incoming_valid) begin
       if (incoming_header) begin
         packet_remaining <= (incoming_data[31:28] == TYPE_REPLY) ? REPLY_WORDS : BEAM_WORDS;
       end else begin
@@ -410,8 +405,8 @@ module fdu_out_fifo (
   // Load the output register, holding up to three words behind it
   assign output_free = !beam_valid || beam_ready;
   assign take_held = output_free && (hold_count != 2'd0);
-  assign incoming_to_output = output_free && (hold_count == 2'd0) && capture_valid;
-  assign incoming_to_hold = capture_valid && !incoming_to_output;
+  assign incoming_to_output = output_free && (hold_count == 2'd0) && incoming_valid;
+  assign incoming_to_hold = incoming_valid && !incoming_to_output;
   assign hold_insert = hold_count - {1'b0, take_held};
 
   always_ff @(posedge out_clk or negedge out_reset_n) begin
@@ -424,7 +419,7 @@ module fdu_out_fifo (
         if (hold_count != 2'd0) begin
           beam_valid <= 1'b1;
           beam_last <= hold_last[0];
-        end else if (capture_valid) begin
+        end else if (incoming_valid) begin
           beam_valid <= 1'b1;
           beam_last <= incoming_last;
         end else begin
@@ -439,7 +434,7 @@ module fdu_out_fifo (
     if (output_free) begin
       if (hold_count != 2'd0) begin
         beam_data <= hold_data[0];
-      end else if (capture_valid) begin
+      end else if (incoming_valid) begin
         beam_data <= incoming_data;
       end
     end

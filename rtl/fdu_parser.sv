@@ -391,7 +391,8 @@ module fdu_parser (
   end
 
   // Present the pending weight word
-  always_ff @(posedge core_clk or negedge core_reset_n) begin
+  // The flag drives the weight macros' write enables, so it resets on a clock edge.
+  always_ff @(posedge core_clk) begin
     if (!core_reset_n) begin
       weight_pending <= 1'b0;
     end else if (body_pop && body == BODY_WEIGHT && beat_count[0]) begin

@@ -24,6 +24,8 @@ module fdu_weight_store (
 
   logic [3:0][8:0]  macro_address;
   logic [3:0][63:0] macro_data;
+  logic [1:0]       read_enable;
+  logic [3:0]       write_enable;
 
   // Access and capture stages
   logic        access_read_north;
@@ -31,6 +33,12 @@ module fdu_weight_store (
   logic        access_pass;
   logic [3:0][63:0] capture;
   logic        capture_pass;
+
+  // Close the macros while the core reset is asserted
+  // The reset clears the read and write logic between clock edges. Their registers change only at an edge, so
+  // the gate is closed before any of them can drive a wrong address, and the macros keep their contents.
+  assign read_enable = weight_read & {2{core_reset_n}};
+  assign write_enable = weight_write & {4{core_reset_n}};
 
   // Write address replaces the read address in a write slot
   assign macro_address[0] = weight_write[0] ? weight_address : pair0_read_address;
@@ -41,8 +49,8 @@ module fdu_weight_store (
   fdu_sram_1p_512x64 u_wt_ram0 (
     .clock        (core_clk),
     .scan_en      (scan_en),
-    .read_enable  (weight_read[0]),
-    .write_enable (weight_write[0]),
+    .read_enable  (read_enable[0]),
+    .write_enable (write_enable[0]),
     .address      (macro_address[0]),
     .write_data   (weight_data),
     .read_data    (macro_data[0])
@@ -51,8 +59,8 @@ module fdu_weight_store (
   fdu_sram_1p_512x64 u_wt_ram1 (
     .clock        (core_clk),
     .scan_en      (scan_en),
-    .read_enable  (weight_read[0]),
-    .write_enable (weight_write[1]),
+    .read_enable  (read_enable[0]),
+    .write_enable (write_enable[1]),
     .address      (macro_address[1]),
     .write_data   (weight_data),
     .read_data    (macro_data[1])
@@ -61,8 +69,8 @@ module fdu_weight_store (
   fdu_sram_1p_512x64 u_wt_ram2 (
     .clock        (core_clk),
     .scan_en      (scan_en),
-    .read_enable  (weight_read[1]),
-    .write_enable (weight_write[2]),
+    .read_enable  (read_enable[1]),
+    .write_enable (write_enable[2]),
     .address      (macro_address[2]),
     .write_data   (weight_data),
     .read_data    (macro_data[2])
@@ -71,8 +79,8 @@ module fdu_weight_store (
   fdu_sram_1p_512x64 u_wt_ram3 (
     .clock        (core_clk),
     .scan_en      (scan_en),
-    .read_enable  (weight_read[1]),
-    .write_enable (weight_write[3]),
+    .read_enable  (read_enable[1]),
+    .write_enable (write_enable[3]),
     .address      (macro_address[3]),
     .write_data   (weight_data),
     .read_data    (macro_data[3])
