@@ -249,7 +249,7 @@ design.evalTclString("global_route -start_incremental")
 advance_north = flop_output("u_advance.advance_north")
 read_valid = flop_output("u_advance.weight_read_valid")
 read_first = find_inst("u_advance.weight_read_first$_*", flop=True)
-frame_start_low = flop_output("u_advance.frame_start", stored_inverted=True)
+frame_start = flop_output("u_advance.frame_start")
 read_buffer = flop_output("u_advance.read_buffer")
 early_valid = flop_output("u_advance.early_valid")
 pending_flop = find_inst("u_parser.weight_pending$_*", flop=True)
@@ -263,7 +263,9 @@ channel = [find_net(f"u_advance.stage3_channel[{index}]") for index in range(2)]
 weight_address = [flop_output(f"u_parser.weight_address[{index}]") for index in range(9)]
 early_address = [flop_output(f"u_advance.early_address[{index}]") for index in range(9)]
 
-# Group-start register on the spare flop nearest the weight read stage
+# Group-start register on the spare flop nearest the weight read stage. The
+# register has no reset, so its reset pin moves to a free spare inverter,
+# whose input sits on the island's tie and whose output is high.
 group_start_low = gate("nor4", "u_advance.eco_group_start_low",
                        {"A": element[0], "B": element[1], "C": element[2], "D": element[3]})
 group_start_high = gate("nor4", "u_advance.eco_group_start_high",
@@ -276,7 +278,13 @@ group_output = pin_net(group_register, "Q")
 group_next = gate("mux2", "u_advance.eco_group_next",
                   {"A0": group_output, "A1": group_start, "S": advance_north}, toward=[centre(group_register)])
 rewire(group_register.findITerm("D"), group_next)
-report(f"group register on {group_register.getName()}, clocked by {pin_net(group_register, 'CLK').getName()}")
+reset_high = take("inv", [centre(group_register)])
+reset_high_net = odb.dbNet_create(block, "u_advance.eco_group_reset_high")
+reset_high.findITerm("Y").connect(reset_high_net)
+touch(reset_high_net)
+rewire(group_register.findITerm("RESET_B"), reset_high_net)
+report(f"group register on {group_register.getName()}, clocked by {pin_net(group_register, 'CLK').getName()}, "
+       f"reset pin held high by {reset_high.getName()}")
 
 # Group slot, active low
 group_slot_low = gate("nand3", "u_advance.eco_group_slot_low",
@@ -288,7 +296,6 @@ read_full = gate("mux2", "u_advance.read_full",
 read_space = gate("inv", "u_advance.eco_read_space", {"A": read_full})
 idle_pipeline = gate("nor4", "u_advance.eco_idle_pipeline",
                      {"A": stage_valid[0], "B": stage_valid[1], "C": stage_valid[2], "D": read_valid})
-frame_start = gate("inv", "u_advance.eco_frame_start", {"A": frame_start_low})
 idle_slot_low = gate("nand3", "u_advance.eco_idle_slot_low",
                      {"A": frame_start, "B": read_space, "C": idle_pipeline})
 
@@ -332,8 +339,7 @@ if not enable_loads:
 load_points = [centre(iterm.getInst()) for iterm in enable_loads]
 
 # Open the slot and gate the pending word with it
-slot_open = gate("o21ai", "u_advance.slot_open",
-                 {"A1": group_slot_low, "A2": early_word, "B1": idle_slot_low}, toward=load_points)
+slot_open = gate("nand2", "u_advance.slot_open", {"A": group_slot_low, "B": idle_slot_low}, toward=load_points)
 pending_slot_inverted = gate("nand2", "u_advance.eco_pending_slot_inverted",
                              {"A": pending, "B": slot_open}, toward=load_points)
 pending_slot = gate("inv", "u_advance.eco_pending_slot", {"A": pending_slot_inverted}, toward=load_points)
@@ -342,6 +348,50 @@ for iterm in enable_loads:
 report("pending flag moved to the slot at "
        + ", ".join(f"{iterm.getInst().getName()}/{iterm.getMTerm().getName()}" for iterm in enable_loads))
 
+# Read pair 0 again when the slot rewrites the early word: the written
+# macro passes the new word through, and the access stage captures it.
+# The macros' enables take the read under the core reset and scan gates
+# that their own read has.
+core_reset = pin_net(find_inst("u_weight_store.access_read_north$_*", flop=True), "RESET_B")
+scan_enable = block.findBTerm("scan_en").getNet()
+group_slot = gate("inv", "u_advance.group_slot", {"A": group_slot_low})
+rewrite_low = gate("nand3", "u_advance.eco_early_rewrite_low",
+                   {"A": pending, "B": early_word, "C": group_slot})
+rewrite = gate("inv", "u_advance.early_rewrite", {"A": rewrite_low})
+rewrite_open_low = gate("nand2", "u_weight_store.eco_rewrite_open_low", {"A": rewrite, "B": core_reset})
+rewrite_read = gate("nor2", "u_weight_store.eco_rewrite_read", {"A": rewrite_open_low, "B": scan_enable})
+
+
+def input_ahead_of_hold(pin):
+    # Gate ahead of the pin's hold cell, so the new path keeps its delay
+    driver = driver_of(pin.getNet())
+    if driver is not None and driver.getInst().getMaster().getName().startswith("sg13g2_dlygate"):
+        return driver.getInst().findITerm("A")
+    return pin
+
+
+def or_into(pins, extra, name):
+    # One OR for each net that the pins share
+    by_net = {}
+    for pin in pins:
+        pin = input_ahead_of_hold(pin)
+        by_net.setdefault(pin.getNet().getName(), []).append(pin)
+    for index, (net_name, group) in enumerate(sorted(by_net.items())):
+        points = [centre(pin.getInst()) for pin in group]
+        either_low = gate("nor2", f"{name}_low_{index}", {"A": group[0].getNet(), "B": extra}, toward=points)
+        either = gate("inv", f"{name}_{index}", {"A": either_low}, toward=points)
+        for pin in group:
+            rewire(pin, either)
+        report(f"{net_name} or the rewrite read at "
+               + ", ".join(f"{pin.getInst().getName()}/{pin.getMTerm().getName()}" for pin in group))
+
+
+pair0_macros = [find_inst(f"u_weight_store.u_wt_ram{index}.u_macro") for index in range(2)]
+or_into([macro.findITerm(pin) for macro in pair0_macros for pin in ("A_REN", "A_MEN")], rewrite_read,
+        "u_weight_store.eco_pair0_enable")
+access_flop = find_inst("u_weight_store.access_read_north$_*", flop=True)
+or_into([access_flop.findITerm("D")], rewrite, "u_weight_store.eco_access_read_north")
+
 # Revision field of status word 1: bit 16 falls and bit 17 rises
 reply_active = flop_output("u_out_fifo.reply_active")
 reply_index = [flop_output(f"u_out_fifo.reply_index[{index}]") for index in range(2)]
@@ -349,11 +399,7 @@ fifo_macro = find_inst("u_out_fifo.u_out_fifo_ram.u_macro")
 
 
 def data_input(bit):
-    # Gate ahead of the pin's hold cell, so the new path keeps its delay
-    pin = fifo_macro.findITerm(f"A_DIN[{bit}]")
-    driver = driver_of(pin.getNet())
-    if driver is not None and driver.getInst().getMaster().getName().startswith("sg13g2_dlygate"):
-        pin = driver.getInst().findITerm("A")
+    pin = input_ahead_of_hold(fifo_macro.findITerm(f"A_DIN[{bit}]"))
     report(f"revision bit {bit} gated at {pin.getInst().getName()}/{pin.getMTerm().getName()}")
     return pin
 

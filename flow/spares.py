@@ -72,7 +72,7 @@ def reset_root(net):
     return net
 
 
-# Registers on the core reset, the one that the weight read stage uses.
+# Registers on the core reset, the one that the weight store's access stage uses.
 # Registers without a reset hold RESET_B on a tie cell and are left out.
 reference = [inst for inst in core_registers
              if fnmatch.fnmatchcase(inst.getName().replace("\\", ""), setting("spare_reset_register"))]

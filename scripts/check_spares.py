@@ -155,9 +155,13 @@ def check(block, report_lines):
                 for pin in ("RESET_B", "SCD", "SCE"):
                     if inst.findITerm(pin).getNet() is None:
                         faults.append(f"{inst.getName()}/{pin} is not connected")
+                # A flop that a change uses may take the reset that the change gives it
                 reset = reset_root(inst.findITerm("RESET_B").getNet())
-                if reset is not None and reset.getId() != core_reset.getId():
+                in_use = len(tied) < len(inputs)
+                if reset is not None and reset.getId() != core_reset.getId() and not in_use:
                     faults.append(f"{inst.getName()} takes its reset from {reset.getName()}, not the core reset")
+                elif in_use:
+                    report_lines.append(f"{inst.getName()} is in use, with its reset on {reset.getName()}")
                 if any(iterm.isInputSignal() and re.match(r"clkbuf_|clock_.*_buffer_", iterm.getInst().getName())
                        for iterm in clock.getITerms()):
                     faults.append(f"{inst.getName()} hangs on a branch net of the tree, {clock.getName()}")
