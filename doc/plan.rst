@@ -179,8 +179,10 @@ lanes do not read macro ``m`` and ``scan_en`` is low. In a running frame macros 
 
 The ECO revision allows the write only in the first cycle of each weight group, in which no macro is
 read, or while the lanes stand at the start of a frame with no complete frame to read and no read
-of the previous frame in the weight read stages. In the group's first cycle a word aimed at element 0
-of that group in macro 0 or 1 waits for the next group, because that word was read early. The slot
+of the previous frame in the weight read stages. A word aimed at element 0 of that group in macro 0
+or 1, which was read early, is written in the group's first cycle too, and pair 0 is read at the same
+address in that cycle. The written macro passes the new word through to its output and the capture
+takes it, so the group uses the new word. The slot
 decision is kept in ``fdu_advance`` with the read position that it needs, so that the slot change
 stays inside that module. The only other change of the ECO is the revision field of the status
 reply in ``fdu_parser``.
@@ -217,11 +219,27 @@ two frames' words, which covers the six words that this needs.
 
 The only crossings between ``core_clk`` and ``out_clk`` are the FIFO's Gray pointers, the reset
 bridges and the filler count, each behind ``fdu_sync`` or ``fdu_reset_sync``. Each domain's FIFO
-pointer is reset by its own reset or the other's, through a reset synchronizer in that domain. While
-the output side is in reset the framer writes nothing, drops whole packets and treats the FIFO as
-empty, so the lanes keep running. After a core reset alone the ``out_clk`` stage completes the packet
-that it has open with filler words, so the receiver never sees a cut packet. The Kildare-FDU interface
-gives each reset's effect and its minimum length.
+pointers are cleared asynchronously by their own reset and on a clock edge of their own by the other's.
+The other reset arrives through ``fdu_sync``: the output reset flag as ``output_down`` on the core
+side, and the ``core_rst_n`` pin as ``core_running`` on the output side. So no register of one clock is
+cleared between its edges by the other domain's reset. While the output side is in reset the framer
+writes nothing, drops whole packets and treats the FIFO as empty, so the lanes keep running. After a
+core reset alone the ``out_clk`` stage completes the packet that it has open with filler words, so
+the receiver never sees a cut packet. Words that it has read from the FIFO macro but not yet queued
+when ``core_running`` falls are dropped, because the core reset can write the macro at an undefined
+address while it clears the write side. The Kildare-FDU interface gives each reset's effect and its
+minimum length.
+
+The weight macros keep their contents through a core reset. Every register that drives their
+address, data or enable pins resets on a clock edge rather than asynchronously (the north and south
+advance copies, the weight read stage, the early word, the read position, the weight stages,
+``buffer_full`` and ``weight_pending``), so those pins change only at a clock edge. Their read and
+write enables are gated by ``core_reset_n``, so at the first edge after the reset arrives the macros
+are closed before any of those registers can present a wrong address. The gate path is an ordinary
+timed path from the reset synchronizer. At most the word being written as the reset arrives is lost.
+``make reset-crossings`` traces the synthesized netlist from every register that each reset clears
+asynchronously to the register and macro inputs that it does not clear, and fails on any path that
+is not listed with its reason.
 
 Clocks
 ------
@@ -866,7 +884,8 @@ stitched, for these reasons:
 - Detailed placement then legalizes the islands with every other cell.
 
 Each spare flop takes the reset net of the nearest register on the core reset, the reset of
-``weight_read_first`` traced back through its buffers, so it resets to 0 with the block and, with its
+``access_read_north`` in the weight store traced back through its buffers, so it resets to 0 with the
+block and, with its
 data input tied low, stays at 0 in function mode. Registers without a reset are passed over, because
 their reset pin sits on a tie cell. Its scan enable and scan input are stitched like every other
 flop, so it shifts like any chain member. The tree builder leaves lone sinks on branch nets, whose
@@ -907,7 +926,8 @@ passes with the spare flops, which stay at 0 in function mode.
 ``make check-spares`` counts the islands and their mix in the final database. It checks that every
 spare is still there with its master and ``dont_touch``, that every input is tied in the base, that no
 island is spread over more than 40 um, that every spare flop hangs on a leaf of the ``core_clk`` tree,
-takes the core reset and shifts into a chain, and that every cell lies within 150 um of an island.
+takes the core reset and shifts into a chain, and that every cell lies within 150 um of an island. A
+spare flop in use may take the reset that the change gives it.
 
 ECO revision
 ------------
@@ -916,8 +936,8 @@ The ECO revision is made on the base's routed database, which stays frozen with 
 the requirements ask. It changes only metal and via masks, so the base can go to masks first and
 take the change later. Its RTL is the base RTL with ``eco/rtl.patch`` applied to a copy in
 ``build/eco``. The patch adds the register ``weight_read_group``, which marks the first step of a
-weight group at the weight read stage, the slot logic of the Weight slots section, and the revision
-field ``0x0002``.
+weight group at the weight read stage and has no reset, the slot logic and the read of a rewritten
+early word of the Weight slots section, and the revision field ``0x0002``.
 
 ``flow/eco_weight_slot.py`` makes the same change on the routed database as a metal-only change on
 the spare islands. It finds every object by its RTL name, because registers keep their names through
@@ -927,10 +947,14 @@ synthesis, and it changes the netlist in these steps:
 #. Build the group-start register's next state, the group slot, the idle slot and the early-word
    compare on spare gates, each taken from the nearest island with a free spare of its function.
    The group-start register is the spare flop nearest the weight read stage, which already hangs on
-   a ``core_clk`` leaf and sits in a scan chain.
+   a ``core_clk`` leaf and sits in a scan chain. Its reset pin moves from the core reset to the output
+   of a free spare inverter, whose input stays on the island's tie.
 #. Move the write-enable logic's input from ``weight_pending`` to the pending flag gated by the
    open slot. Only the loads whose logic reaches a weight macro's ``A_WEN`` move. The parser's own
    use of the flag stays, so that its clear still follows the writes.
+#. Build the rewrite read (pending flag, early word and group slot), gate it with ``core_reset_n``
+   and ``scan_en`` as the macros' own read is gated, and OR it into ``A_REN`` and ``A_MEN`` of both
+   pair-0 macros and, ungated, into the data input of the weight store's ``access_read_north``.
 #. Gate bits 16 and 17 of the FIFO macro's write data with the selection of status word 1, ahead
    of the hold cells at those pins, on spares of the islands beside the FIFO.
 #. Take every signal that a spare reads from a net of its buffer tree with room under the fanout
