@@ -177,8 +177,8 @@ In the base revision the pending word for macro ``m`` is written in the first cy
 lanes do not read macro ``m`` and ``scan_en`` is low. In a running frame macros 0 and 1 are free for
 32 of every 64 cycles and macros 2 and 3 for the other 32, so a word waits at most 32 cycles.
 
-The ECO revision allows the write only in the first cycle of each weight group, in which no macro is
-read, or while the lanes stand at the start of a frame with no complete frame to read and no read
+The ECO revision allows the write only in the first cycle of each weight group, in which the lanes
+use the held early word and read no other word, or while the lanes stand at the start of a frame with no complete frame to read and no read
 of the previous frame in the weight read stages. A word aimed at element 0 of that group in macro 0
 or 1, which was read early, is written in the group's first cycle too, and pair 0 is read at the same
 address in that cycle. The written macro passes the new word through to its output and the capture
