@@ -88,7 +88,9 @@ Ports
 
 Both streams follow the usual valid/ready rules. Once ``beam_valid`` is high it stays high, with
 ``beam_data`` and ``beam_last`` unchanged, until the beat transfers. The block accepts element beats
-whatever ``elem_valid`` did in earlier cycles, and ``elem_ready`` may fall in any cycle.
+whatever ``elem_valid`` did in earlier cycles, and ``elem_ready`` may fall in any cycle. Where a beat
+has to wait with ``elem_ready`` low, the block has already taken that beat and takes at most one more
+before ``elem_ready`` falls.
 
 Samples and complex numbers
 ---------------------------
@@ -201,11 +203,12 @@ ignored. Phases and slopes count a full turn as 65,536.
 Status requests
 ~~~~~~~~~~~~~~~
 
-A status request asks for a status reply on the beam stream. The counters are taken when the
-request's header is decoded, one or two cycles after it is accepted and before an error of the request
-itself is counted. A ``frame_sync`` pulse within two cycles of that point may or may not be counted in
-the reply. A second request waits (``elem_ready`` low) until the reply to the
-first has been written into the output FIFO.
+A status request asks for a status reply on the beam stream. The header is decoded one or two cycles
+after it is accepted, or, behind a beat that waits, when that wait ends. The counters are taken when
+the header is decoded, before an error of the request itself is counted. A ``frame_sync`` pulse, or a
+missing pulse, within two cycles of that point may or may not be counted in the reply. A second
+request is decoded only once the reply to the first has been written into the output FIFO, or dropped
+by an output reset.
 
 Processing
 ----------
@@ -303,7 +306,8 @@ accepts at most the next word and the first beat of the word after it, and then 
 
 In the ECO revision a word aimed at element 0 of a group in macro 0 or 1 can wait for two group
 starts, so such words sent one a group can see back-pressure. The sustained workload sends one weight
-word after each sample segment, 16 a frame, which either revision accepts.
+word after each sample segment, 16 a frame, the word after segment ``s`` aimed at group
+``(s + 8) mod 16`` of any macro and element, which either revision accepts.
 
 Beam packets
 ------------
@@ -327,7 +331,8 @@ Beam packets
      - header with the request's tag in ``[15:0]``, then three status words
 
 The type is in header bits ``[31:28]``. Other header bits are 0. A beam sample never has the value
-``0x8000`` in either half, so the filler word ``0x80008000`` is never a beam sample.
+``0x8000`` in either half, so the filler word ``0x80008000`` is never a beam sample. Status word 2 can
+have that value.
 
 A status reply is never placed inside a beam packet. It follows the beam packet that is open when the
 request is accepted, or goes out at once when none is open. The order between a reply and later beam
@@ -363,8 +368,8 @@ Status words
      - unknown packet types
    * - 3
      - ``[3:0]``
-     - beam packets closed with filler since the output reset (wraps), read when the reply is
-       written
+     - beam data and status reply packets closed with filler since the output reset (wraps),
+       counted when the filling starts and read when the reply is written
    * - 3
      - ``[15:4]``
      - 0
@@ -381,7 +386,8 @@ filler count, which the output reset clears.
 Frame sync
 ----------
 
-``frame_sync`` is expected every 4,096 cycles. The block counts the cycles since the last pulse. A
+``frame_sync`` is expected every 4,096 cycles. A pulse 4,096 cycles after the one before is on time,
+and one 4,095 or fewer cycles after it is early. The block counts the cycles since the last pulse. A
 pulse that comes before the count reaches 4,095 is early and starts the count again. When the count
 reaches 4,095 without a pulse, the pulse is missing, and the count starts again as if it had come. A
 late pulse therefore counts as missing and then early. Nothing is counted before the first pulse
@@ -430,16 +436,22 @@ while the logic behind it is in reset: ``elem_ready`` is low while the core side
    * - ``core_rst_n`` alone
      - Clears the parser, the corner-turn frame state, the lanes, both rotators, the delay and fringe
        configuration, the counters and the core side of the FIFO. Weight memories keep their
-       contents. After release the parser discards every beat through the first ``elem_last``, so a
-       packet cut by the reset is never decoded from its middle. A source that starts after a reset
-       sends a null packet first. The output side closes the beam packet that it has open at its
-       stated length with filler words ``0x80008000`` and ``beam_last``, without withdrawing
-       ``beam_valid``, and then waits for new packets.
+       contents. Weight words accepted but not yet written are lost, at most the last two. After
+       release the parser discards every beat through the first ``elem_last`` and counts none of
+       them, so a packet cut by the reset is never decoded from its middle. A source that starts
+       after a reset sends a null packet first. The output side closes the packet that it has open,
+       beam data or status reply, at its stated length with filler words ``0x80008000`` and
+       ``beam_last``, without withdrawing ``beam_valid``, and then waits for new packets. A packet
+       counts as open once the output side has read its header from the FIFO, even before that
+       header reaches the port.
    * - ``out_rst_n`` alone
      - Clears the output stage and the output side of the FIFO. The core side keeps the lanes
        running, drops the rest of any packet that is open, and drops every packet that starts while
        the output side is in reset. It resumes with the next packet that starts after the release.
-       A status reply that is dropped is not sent again.
+       A packet starts when its header is written into the output FIFO, or would be if the output
+       side were not in reset. A beam packet starts when the lanes start its frame, or right after
+       the packet that is open then, and a status reply right after the packet that it follows. A
+       status reply that is dropped is not sent again.
    * - Both
      - As at power-up.
 
