@@ -246,10 +246,11 @@ Clocks
      - East edge, from the downstream link
 
 The two clocks are asynchronous. ``core_clk`` must reach the corner-turn banks at the far west. Its
-tree is a designed trunk from the pin to the die centre, then a balanced spread on Metal4 and Metal5
-with non-default width and spacing. Each clock has at most 2.7 ns of insertion delay and 0.6 ns of
-skew, measured over registers and macro clock pins. The library's fanout limit of 8 binds the tree.
-``out_clk`` clocks only the FIFO read port and the output stage.
+tree is the tree builder's own, with root buffers from the pin towards the centre of the sinks, then
+balanced levels down to leaf clusters, routed on Metal4 and Metal5 at the default width and spacing.
+Each clock has at most 2.7 ns of insertion delay and 0.6 ns of skew, measured over registers and
+macro clock pins. The library's fanout limit of 8 binds the tree. ``out_clk`` clocks only the FIFO
+read port and the output stage.
 
 Clock gates use ``sg13g2_slgcp_1`` behind ``fdu_clock_gate``, with ``scan_en`` on the test enable.
 They gate whole register banks on coarse enables: configuration registers on their write strobes,
