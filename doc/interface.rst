@@ -335,8 +335,10 @@ The type is in header bits ``[31:28]``. Other header bits are 0. A beam sample n
 have that value.
 
 A status reply is never placed inside a beam packet. It follows the beam packet that is open when the
-request is accepted, or goes out at once when none is open. The order between a reply and later beam
-packets is free.
+request is decoded, and goes ahead of a beam packet that is waiting to start. With no packet open and
+none waiting, it starts as soon as the output FIFO has at least 64 of its 256 words free, so a
+receiver that holds back the beam stream can delay it. Only a beam packet that starts in the cycle of
+the decode or the cycle after it can also come before the reply.
 
 Status words
 ~~~~~~~~~~~~
@@ -450,7 +452,7 @@ while the logic behind it is in reset: ``elem_ready`` is low while the core side
        the output side is in reset. It resumes with the next packet that starts after the release.
        A packet starts when its header is written into the output FIFO, or would be if the output
        side were not in reset. A beam packet starts when the lanes start its frame, or right after
-       the packet that is open then, and a status reply right after the packet that it follows. A
+       the packet that is open then, and a status reply at the point described under Beam packets. A
        status reply that is dropped is not sent again.
    * - Both
      - As at power-up.
