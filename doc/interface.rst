@@ -265,9 +265,9 @@ complete and needs no further input.
 After a core reset every delay slope is 0 until written. The weights are held in memories that no
 reset clears. You have to write every weight that a frame uses before that frame.
 
-A weight word is written into its macro in a cycle in which the lanes do not read that macro. The
-lanes read each macro word when they reach it, so a weight word takes effect for every read that
-follows its write.
+A weight word is written into its macro in a cycle in which the lanes read no other word of that
+macro. The lanes read each macro word when they reach it, so a weight word takes effect for every
+read that follows its write.
 
 .. list-table:: Weight write rules by revision
    :header-rows: 1
@@ -281,11 +281,14 @@ follows its write.
    * - ECO
      - only in the cycle in which the lanes start a weight group, or in any cycle while the lanes
        stand at the start of a frame with no complete frame to read and no read of the previous
-       frame still on its way to the macros. No macro is read in the first
-       cycle of a group, so the write falls between the last read of one group and the first read
-       of the next. In that cycle a word aimed at element 0 of the group being started, in macro 0
-       or 1, waits for the next group, because the lanes have already read that word early. No beam
-       mixes old and new weights within a group.
+       frame still on its way to the macros. In the first cycle of a group the lanes use the word
+       for element 0 in macros 0 and 1 that they read early, so the write falls between the last
+       read of one group and the first read of the next. A word aimed at that early-read word is
+       written in that cycle like any other, and macros 0 and 1 read its address again in that cycle
+       (the written macro passes the new word through), so the lanes use the new word in that group.
+       In the first group that the lanes start after a core reset, or after a write to the
+       early-read word while they are idle, macros 0 and 1 are read in that cycle instead, and a
+       word for either waits for the next group. No beam mixes old and new weights within a group.
 
 The block holds one pending weight word. Behind a pending word that is still waiting, the block
 accepts at most the next word and the first beat of the word after it, and then holds
@@ -304,10 +307,10 @@ accepts at most the next word and the first beat of the word after it, and then 
      - one word each weight group (256 cycles)
      - one word every 2 cycles
 
-In the ECO revision a word aimed at element 0 of a group in macro 0 or 1 can wait for two group
-starts, so such words sent one a group can see back-pressure. The sustained workload sends one weight
-word after each sample segment, 16 a frame, the word after segment ``s`` aimed at group
-``(s + 8) mod 16`` of any macro and element, which either revision accepts.
+In the ECO revision, once a word for macro 0 or 1 has waited for the next group in this way, words
+sent one a group can see back-pressure. The sustained workload sends one weight word after each
+sample segment, 16 a frame, the word after segment ``s`` aimed at group ``(s + 8) mod 16`` of any
+macro and element, which either revision accepts.
 
 Beam packets
 ------------
