@@ -447,8 +447,8 @@ while the logic behind it is in reset: ``elem_ready`` is low while the core side
        after a reset sends a null packet first. The output side closes the packet that it has open,
        beam data or status reply, at its stated length with filler words ``0x80008000`` and
        ``beam_last``, without withdrawing ``beam_valid``, and then waits for new packets. A packet
-       counts as open once the output side has read its header from the FIFO, even before that
-       header reaches the port.
+       counts as open once the output side has read its header from the FIFO and queued it for the
+       port, even before that header reaches the port.
    * - ``out_rst_n`` alone
      - Clears the output stage and the output side of the FIFO. The core side keeps the lanes
        running, drops the rest of any packet that is open, and drops every packet that starts while
