@@ -62,6 +62,7 @@ module fdu_out_fifo (
 
   // FIFO memory
   logic        fifo_write;
+  logic        write_enable;
   logic [31:0] write_data;
   logic [8:0]  write_pointer;
   logic        read_issue;
@@ -72,7 +73,7 @@ module fdu_out_fifo (
   fdu_sram_2p_256x32 u_out_fifo_ram (
     .scan_en       (scan_en),
     .write_clock   (core_clk),
-    .write_enable  (fifo_write),
+    .write_enable  (write_enable),
     .write_address (write_pointer[7:0]),
     .write_data    (write_data),
     .read_clock    (out_clk),
@@ -253,14 +254,16 @@ module fdu_out_fifo (
 
   assign status_busy = reply_waiting;
 
+  // Close the macro's write port while the core reset is asserted
+  // The write pointer, and so the write address, changes only at a clock edge. A write cut by the reset can
+  // disturb only the free word at that address, which the read side never takes.
+  assign write_enable = fifo_write & core_reset_n;
+
   // Advance the write pointer
-  // An output reset clears it on a core_clk edge, through output_down, so that no core_clk register sees that
-  // reset between edges.
-  always_ff @(posedge core_clk or negedge core_reset_n) begin
-    if (!core_reset_n) begin
-      write_pointer <= '0;
-      write_gray <= '0;
-    end else if (output_down) begin
+  // Either reset clears it on a core_clk edge, the output reset through output_down, so that the macro's write
+  // address never changes between edges and the Gray pointer jumps only at an edge.
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_n || output_down) begin
       write_pointer <= '0;
       write_gray <= '0;
     end else if (fifo_write) begin
@@ -366,8 +369,10 @@ module fdu_out_fifo (
   end
 
   // Drop words read from the macro once the core reset is seen
-  // A core reset can write the macro at an undefined address as it clears the write side, so a word read after
-  // the reset began never enters a packet. Filler then closes the packet.
+  // A core reset can cut a write to the word after the last one written, and the write pointer may still count
+  // it. The pointer reaches this side through two synchronizer stages, later than the reset pin reaches
+  // core_running, so dropping the words still in the read stages when core_running falls keeps that word out.
+  // Filler then closes the packet.
   assign incoming_valid = capture_valid && (capture_filler || core_running);
 
   // Count packet words as they enter the queue
