@@ -464,6 +464,81 @@ check-floorplan-selftest: $(FLOW_DIR)/7_detail.odb
 signoff-early: $(FLOW_DIR)/6_stitch.odb
 	signoff run signoff/fdu.toml --early $(FLOW_DIR)/6_stitch.odb --out $(FLOW_DIR)/signoff-early -j $(THREADS)
 
+# Reset crossings: paths from the registers that each reset clears
+# asynchronously into registers, clock gates and macro pins that it does
+# not clear, on a generic netlist of each revision's RTL
+RESET_DIR := build/reset_crossings
+RESET_REASONS := signoff/reset_crossings.toml
+RESET_FAULT_COMMIT := 508451b
+design_files = $$(python3 -c 'import json, sys; print(" ".join(sys.argv[2] + name for name in json.load(open(sys.argv[1]))["files"]))' $(1) "$(2)")
+
+# Synthesize one file list into generic gates: name, files
+define reset_synth
+	@mkdir -p $(RESET_DIR)/$(1)
+	@echo "reset-crossings: synthesizing the $(1) RTL into generic gates"
+	@start=$$(date +%s); \
+	files="$(2)"; \
+	test -n "$$files" || { echo "reset-crossings: no RTL files for $(1)"; exit 1; }; \
+	RTL_FILES="$$files" RESET_NETLIST=$(RESET_DIR)/$(1)/netlist.json \
+	    yosys -q -l $(RESET_DIR)/$(1)/yosys.log -c scripts/reset_crossings.tcl > /dev/null 2>&1 \
+	    || { tail -20 $(RESET_DIR)/$(1)/yosys.log; echo "reset-crossings: synthesis of $(1) failed"; exit 1; }; \
+	echo "reset-crossings: synthesis took $$(( $$(date +%s) - start )) s"
+endef
+
+.PHONY: reset-crossings reset-crossings-base reset-crossings-eco reset-crossings-fault
+reset-crossings:
+	@status=0; \
+	$(MAKE) --no-print-directory reset-crossings-base || status=1; \
+	$(MAKE) --no-print-directory reset-crossings-eco || status=1; \
+	exit $$status
+
+reset-crossings-base:
+	$(call reset_synth,base,$(call design_files,design.json))
+	$(PYTHON_EXE) scripts/reset_crossings.py $(RESET_DIR)/base/netlist.json $(RESET_REASONS) \
+	    $(RESET_DIR)/base/report.txt --revision base
+
+reset-crossings-eco: eco-src
+	$(call reset_synth,eco,$(call design_files,$(ECO_DESIGN)))
+	$(PYTHON_EXE) scripts/reset_crossings.py $(RESET_DIR)/eco/netlist.json $(RESET_REASONS) \
+	    $(RESET_DIR)/eco/report.txt --revision eco
+
+# The check must fail on the RTL of release 1.3, whose resets reach the
+# framer, the weight macros and the FIFO read port between clock edges
+RESET_FAULT_PLACES := \
+    '3 out_rst_n u_out_fifo\.(pointer_ready|write_pointer|write_gray) -> u_out_fifo\.packet_open ' \
+    '3 out_rst_n u_out_fifo\.(pointer_ready|write_pointer|write_gray) -> u_out_fifo\.packet_dropping ' \
+    '3 out_rst_n u_out_fifo\.(pointer_ready|write_pointer|write_gray) -> u_out_fifo\.header_count ' \
+    '3 out_rst_n u_out_fifo\.(pointer_ready|write_pointer|write_gray) -> u_out_fifo\.fifo_room ' \
+    '4 core_rst_n u_parser\.weight_pending -> u_weight_store\.u_wt_ram[0-3]\.u_macro\.A_WEN ' \
+    '4 core_rst_n u_advance\.[a-z0-9_]+ -> u_weight_store\.u_wt_ram[0-3]\.u_macro\.A_WEN ' \
+    '4 core_rst_n u_advance\.[a-z0-9_]+ -> u_weight_store\.u_wt_ram[0-3]\.u_macro\.A_MEN ' \
+    '4 core_rst_n u_advance\.[a-z0-9_]+ -> u_weight_store\.u_wt_ram[0-3]\.u_macro\.A_ADDR ' \
+    '5 core_rst_n u_out_fifo\.read_(pointer|gray) -> u_out_fifo\.u_out_fifo_ram\.u_macro\.B_ADDR ' \
+    '5 core_rst_n u_out_fifo\.read_(pointer|gray) -> u_out_fifo\.issued_valid '
+
+reset-crossings-fault:
+	@rm -rf $(RESET_DIR)/fault
+	@mkdir -p $(RESET_DIR)/fault/rtl
+	@echo "reset-crossings-fault: extracting the RTL of $(RESET_FAULT_COMMIT)"
+	@git show $(RESET_FAULT_COMMIT):design.json > $(RESET_DIR)/fault/design.json \
+	    || { echo "reset-crossings-fault: commit $(RESET_FAULT_COMMIT) is not in this clone"; exit 1; }
+	@for file in $(call design_files,$(RESET_DIR)/fault/design.json); do \
+	    git show $(RESET_FAULT_COMMIT):$$file > $(RESET_DIR)/fault/$$file || exit 1; \
+	done
+	$(call reset_synth,fault,$(call design_files,$(RESET_DIR)/fault/design.json,$(RESET_DIR)/fault/))
+	@$(PYTHON_EXE) scripts/reset_crossings.py $(RESET_DIR)/fault/netlist.json $(RESET_REASONS) \
+	    $(RESET_DIR)/fault/report.txt --revision base > $(RESET_DIR)/fault/check.log 2>&1 && status=0 || status=$$?; \
+	grep -v 'UNLISTED\|STALE' $(RESET_DIR)/fault/check.log; \
+	if [ $$status -ne 1 ]; then echo "reset-crossings-fault: FAIL, the check ended with status $$status, not 1"; exit 1; fi; \
+	missing=0; \
+	for place in $(RESET_FAULT_PLACES); do \
+	    number=$${place%% *}; pattern=$${place#* }; \
+	    if ! grep -E "^$$pattern.* UNLISTED$$" $(RESET_DIR)/fault/report.txt | sed "s/^/reset-crossings-fault: place $$number: /"; then \
+	        echo "reset-crossings-fault: place $$number: no unlisted path matches '$$pattern'"; missing=1; fi; \
+	done; \
+	if [ $$missing -ne 0 ]; then echo "reset-crossings-fault: FAIL, a place of the fault is not reported"; exit 1; fi
+	@echo "reset-crossings-fault: PASS, the check failed on $(RESET_FAULT_COMMIT) with all three places unlisted"
+
 # Continuous integration: the flow through placement and its checks
 .PHONY: ci-flow
 ci-flow: timing check-floorplan check-floorplan-selftest signoff-early
@@ -475,7 +550,8 @@ ci-function:
 
 # The test command of the README
 .PHONY: ci
-ci: model-check ci-function trace-check trace-check-fault trace-bench-fault xcheck xcheck-fault drc-markers-selftest ci-eco ci-flow
+ci: model-check ci-function trace-check trace-check-fault trace-bench-fault xcheck xcheck-fault drc-markers-selftest \
+    reset-crossings reset-crossings-fault ci-eco ci-flow
 
 # The ECO revision's function checks, trace check and the faults of its bench's own checks
 .PHONY: ci-eco

@@ -985,6 +985,19 @@ or a netlist in Icarus with four-state values and fails when a control output is
 ``make scan-sim`` shifts a pattern through each of the eight chains of the final netlist in ``shift``
 mode and fails on any chain that does not return it.
 
+A reset that arrives between clock edges is not seen in a zero-delay simulation, so a static check
+covers it. ``make reset-crossings`` synthesizes each revision's RTL into generic gates with the SRAMs
+as black boxes. For ``core_rst_n`` alone and ``out_rst_n`` alone, it finds the registers that the
+reset clears asynchronously and traces forward from them and from the reset pin, through logic,
+with ``test_mode`` and ``scan_en`` at 0. Every register, clock gate or SRAM input that it reaches and
+that the reset does not clear is a path. You must remove such a path or list it in
+``signoff/reset_crossings.toml`` with its reason. An unlisted path, a listed pattern that matches
+nothing and a netlist that the check cannot classify each fail it. ``make reset-crossings-fault``
+runs it on the RTL of release 1.3, where it must fail at the framer, the weight SRAMs and the FIFO
+read port. The reason listed for the FIFO's write port holds only while the raw ``core_rst_n``
+reaches its ``out_clk`` synchronizer in ``u_out_fifo`` before the core reset tree clears the FIFO's
+write side, and no constraint bounds that order.
+
 The testbench applies both resets through the test-mode bypass before the first clock edge. An
 event simulator gives a register no reset edge when its synchronizer starts at 0, and a register
 behind a closed clock gate would then keep its start value, where the real flop is held in reset by

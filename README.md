@@ -360,7 +360,7 @@ in `$PDK_ROOT`. Only `SIGNOFF PASS` from `signoff run signoff/fdu.toml` (base) a
 
 It runs `make ci`: the reference model's own test, sign-off's lock, design, bench, coverage and
 mutant checks, the first release's trace check with its checks on an altered trace, the four-state
-check with its fault, the DRC marker count's self-test, the same function and trace checks for the ECO revision with the faults of
+check with its fault, the DRC marker count's self-test, the reset crossing check of both revisions with its fault, the same function and trace checks for the ECO revision with the faults of
 its testbench's own checks, and the flow through placement with the floorplan check and
 `signoff run --early` on the placed database.
 
@@ -383,6 +383,7 @@ its testbench's own checks, and the flow through placement with the floorplan ch
 | `make eco-xor` | XOR of the ECO's GDS against the base's, layer by layer; fails where a layer other than metal or via differs; `make eco-xor-selftest` shows it failing on a moved cell |
 | `make compare-views VIEWS_B=DIR` | compares the hand-off views of two builds by checksum; `make compare-views-selftest` shows it failing on an altered copy |
 | `make eco-bench` | every bench run of the ECO revision |
+| `make reset-crossings` | traces each reset on a generic netlist of each revision, from the registers that it clears asynchronously to every register, clock gate and SRAM input that it does not clear, and fails on a path that `signoff/reset_crossings.toml` does not list with its reason, or on a listed pattern that matches nothing; `make reset-crossings-fault` shows it failing on the RTL of release 1.3 |
 | `make signoff` | both revisions from a clean checkout to GDS, each sign-off run, the project's own checks and the hand-off views with their checks (1 h 35 min in run 007) |
 | `make release` | the same with sign-off's release bars (2 h 43 min in run 027, beside two runs of `make drc-extra`) |
 | `make drc-extra` | sign-off's `drc` check with the kit's extra rules, on `DRC_EXTRA_JOBS` cores (8 by default), for one revision (2 h 46 min on the base on 3 cores in run 028; its latch-up part runs on one core) |
