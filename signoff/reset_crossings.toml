@@ -21,31 +21,30 @@ sign-off's crossing check judges.
 
 [[crossing]]
 reset = "core_rst_n"
-from = "u_out_fifo.write_*"
-to = "u_out_fifo.u_write_pointer_sync.stage1"
+from = "*"
+to = ["u_out_fifo.write_pointer", "u_out_fifo.write_gray"]
 reason = """
-The core reset clears write_gray to zero, a jump over several bits, so the synchronizer can take a
-mix of old and new bits at one out_clk edge. The top bit of write_gray equals that of
-write_pointer, and synthesis keeps one flop for both under either name. The jump comes from the
-core reset pin through the core reset synchronizer and its tree, and the constraints bound the
-pin's own path to u_core_reset_sync by 6.0 ns. So core_running is low at most two out_clk edges
-after the mixed value leaves the synchronizer, even if its first stage resolves late. A read issued
-on the mixed value is dropped, because a word must pass the capture and the queue stage while
-core_running is high, and read_pointer is cleared while it is low.
+The write pointer resets on a core_clk edge, so it and the macro's write address change only at an
+edge. Its count enable comes from the framer, which the reset clears between edges, so at one edge
+it can count a write that the reset cut, or take a mix of its old, next and zero values, before the
+reset holds it at zero. Any such value reaches out_clk through the two stages of
+u_write_pointer_sync, an edge after the core reset pin, which the constraints bound by 6.0 ns, has
+reached core_running through its own two stages. A word is queued only while core_running is high
+at the capture and the queue stage, so no read issued on such a value is queued, and read_pointer
+is cleared while core_running is low.
 """
 
 [[crossing]]
 reset = "core_rst_n"
-from = ["u_out_fifo.*", "u_fringe_rotator.beam_word_valid"]
+from = ["u_core_reset_sync.stage2", "u_out_fifo.*", "u_fringe_rotator.beam_word_valid"]
 to = "u_out_fifo.u_out_fifo_ram.u_macro.A_*"
 reason = """
-The core reset clears the write pointer and the framer between core_clk edges, so the FIFO macro
-can be written at an undefined address as the reset arrives. The read side takes no word read from
-then on. A word enters the output queue only while core_running is high at the capture and queue
-stages, and core_running falls two or three out_clk edges after the pin. Words left in the
-FIFO are discarded, and filler closes the open packet. This holds while the pin reaches
-u_core_reset_sync before the reset tree clears the write side, a path order that no constraint
-bounds.
+The framer, which the core reset clears between core_clk edges, drives the FIFO macro's write
+enable and write data, and the enable is gated by core_reset_n. The write address is the write
+pointer, which changes only at an edge. A write that the reset cuts can therefore disturb only the
+word at that address, the free word after the last one written. The read side can reach that word
+only through the write pointer, which the entry above covers, and the words already in the FIFO
+keep their values.
 """
 
 [[crossing]]
