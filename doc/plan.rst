@@ -237,9 +237,9 @@ advance copies, the weight read stage, the early word, the read position, the we
 write enables are gated by ``core_reset_n``, so at the first edge after the reset arrives the macros
 are closed before any of those registers can present a wrong address. The gate path is an ordinary
 timed path from the reset synchronizer. At most the word being written as the reset arrives is lost.
-``make reset-crossings`` traces the synthesized netlist from every register that each reset clears
-asynchronously to the register and macro inputs that it does not clear, and fails on any path that
-is not listed with its reason.
+The FIFO's write side is built in the same way: the write pointer resets on a clock edge and the
+write port is gated by ``core_reset_n``, so a write that the reset cuts can disturb only the free word
+after the last one written.
 
 Clocks
 ------
@@ -1019,9 +1019,8 @@ that the reset does not clear is a path. You must remove such a path or list it 
 ``signoff/reset_crossings.toml`` with its reason. An unlisted path, a listed pattern that matches
 nothing and a netlist that the check cannot classify each fail it. ``make reset-crossings-fault``
 runs it on the RTL of release 1.3, where it must fail at the framer, the weight SRAMs and the FIFO
-read port. The reason listed for the FIFO's write port holds only while the raw ``core_rst_n``
-reaches its ``out_clk`` synchronizer in ``u_out_fifo`` before the core reset tree clears the FIFO's
-write side, and no constraint bounds that order.
+read port. The check does not trace what a register that resets on a clock edge does after it has
+taken a wrong value at the reset's first edge. The reasons argue that by hand.
 
 The testbench applies both resets through the test-mode bypass before the first clock edge. An
 event simulator gives a register no reset edge when its synchronizer starts at 0, and a register
