@@ -64,8 +64,8 @@
       "+test=both_reset",
       "+test=core_reset +seed=2",
       "+test=out_reset +seed=3",
-      "+test=both_reset +seed=4",
-      "+test=weights +seed=5"
+      "+test=both_reset +seed=4 +then=reply_order",
+      "+test=weights +seed=5 +then=stall_weights"
     ]
   },
   "spec": "doc/interface.rst",
