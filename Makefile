@@ -473,13 +473,35 @@ ci-flow: timing check-floorplan check-floorplan-selftest signoff-early
 ci-function:
 	signoff run signoff/fdu.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function -j $(THREADS)
 
+# The reply position check must fail on the RTL of commit 60e2755, whose framer holds a status reply back behind
+# later beam packets while the receiver is slower than the lanes
+FAULT_RELEASE := 60e2755
+FAULT_BUILD = $(TB_BUILD)/fault
+.PHONY: bench-check-fault
+bench-check-fault:
+	@rm -rf $(FAULT_BUILD)
+	@mkdir -p $(FAULT_BUILD)
+	@git archive $(FAULT_RELEASE) rtl design.json | tar -x -C $(FAULT_BUILD)
+	@echo "building the bench with the RTL of $(FAULT_RELEASE)"
+	@verilator $(TB_COMMON_FLAGS) -I$(FAULT_BUILD)/rtl --Mdir $(FAULT_BUILD)/obj -o fdu_tb $(TB_MODELS) \
+	  $$(python3 -c 'import json, sys; print(" ".join(sys.argv[1] + "/" + name for name in json.load(open(sys.argv[1] + "/design.json"))["files"]))' $(FAULT_BUILD)) \
+	  $(TB_FILES) > $(FAULT_BUILD)/build.log 2>&1 || { grep -m 5 '%Error' $(FAULT_BUILD)/build.log; exit 1; }
+	@echo "running reply_order on the RTL of $(FAULT_RELEASE)"
+	@$(FAULT_BUILD)/obj/fdu_tb +test=reply_order +period_ns=$(TB_PERIOD) > $(FAULT_BUILD)/reply_order.log 2>&1 || true
+	@if grep -q 'BENCH FAIL: status reply .* after the wrong beam packet' $(FAULT_BUILD)/reply_order.log; then \
+	  grep -m 1 'BENCH FAIL' $(FAULT_BUILD)/reply_order.log; \
+	  echo "BENCH CHECK FAULT PASS: the held-back reply was caught"; \
+	else \
+	  grep -v '^TRACE' $(FAULT_BUILD)/reply_order.log | tail -n 3; echo "BENCH CHECK FAULT FAIL: the held-back reply passed"; exit 1; \
+	fi
+
 # The test command of the README
 .PHONY: ci
-ci: model-check ci-function trace-check trace-check-fault trace-bench-fault xcheck xcheck-fault drc-markers-selftest ci-eco ci-flow
+ci: model-check ci-function trace-check trace-check-fault trace-bench-fault bench-check-fault xcheck xcheck-fault drc-markers-selftest ci-eco ci-flow
 
 # The ECO revision's function checks, trace check and the faults of its bench's own checks
 .PHONY: ci-eco
-ci-eco: eco-function eco-trace-check eco-trace-check-fault eco-trace-bench-fault eco-check-fault
+ci-eco: eco-function eco-trace-check eco-trace-check-fault eco-trace-bench-fault eco-check-fault eco-bench-check-fault
 
 # Sign-off of both revisions: every result to GDS, the sign-off command,
 # then the project's own checks. The ECO revision starts from the base's

@@ -15,7 +15,7 @@ ECO_TB_FLAGS = $(TB_COMMON_FLAGS) -I$(ECO_BUILD)/rtl --Mdir $(ECO_TB_BUILD)/obj 
 ECO_TB_PROGRAM := $(ECO_TB_BUILD)/obj/fdu_tb
 
 .PHONY: eco-src eco-cases eco-bench eco-bench-build eco-trace eco-trace-check eco-trace-check-fault eco-trace-bench-fault \
-	eco-check-fault eco-function
+	eco-check-fault eco-bench-check-fault eco-function
 
 # Copy the base sources and apply the ECO patches, again only when an input's content changes
 # Fuzz is off, a patch that looks applied is not reversed, and no reject file may remain, so a patch that no
@@ -183,6 +183,34 @@ eco-check-fault: eco-cases eco-bench-build
 # Slot window, on a case that counts the words that the idle lanes take at one every two cycles
 	@python3 $(ECO_BUILD)/tests/case_faults.py window $(ECO_CASES) weights fault_window
 	$(call eco_fault_run,fault_window,$(ECO_TB_PROGRAM),more than one write in each weight group allows,words faster than one a group)
+
+# The new weight word and reply position checks must fail on the ECO RTL of commit 60e2755, whose slot logic leaves
+# a word written before a frame out of that frame's group 0 when the lanes stall at the end of the frame before
+ECO_RELEASE_BUILD := $(ECO_BUILD)/release
+ECO_RELEASE_RTL = $(patsubst $(ECO_BUILD)/rtl/%,$(ECO_RELEASE_BUILD)/rtl/%,$(ECO_RTL))
+define eco_release_run
+	@$(ECO_RELEASE_BUILD)/obj/fdu_tb +test=$(1) +period_ns=$(TB_PERIOD) > $(ECO_RELEASE_BUILD)/$(1).log 2>&1 || true
+	@if grep -q 'BENCH FAIL: .*$(2)' $(ECO_RELEASE_BUILD)/$(1).log; then \
+	  grep -m 1 'BENCH FAIL' $(ECO_RELEASE_BUILD)/$(1).log; \
+	  echo "ECO BENCH CHECK FAULT PASS: $(3) was caught"; \
+	else \
+	  grep -v '^TRACE' $(ECO_RELEASE_BUILD)/$(1).log | tail -n 3; echo "ECO BENCH CHECK FAULT FAIL: $(3) passed"; exit 1; \
+	fi
+endef
+
+eco-bench-check-fault: eco-cases eco-bench-build
+	@rm -rf $(ECO_RELEASE_BUILD)
+	@mkdir -p $(ECO_RELEASE_BUILD)
+	@git archive $(FAULT_RELEASE) rtl eco/rtl.patch | tar -x -C $(ECO_RELEASE_BUILD)
+	@patch -d $(ECO_RELEASE_BUILD) -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch < $(ECO_RELEASE_BUILD)/eco/rtl.patch \
+	  > $(ECO_RELEASE_BUILD)/patch.log || { cat $(ECO_RELEASE_BUILD)/patch.log; echo "eco/rtl.patch of $(FAULT_RELEASE) does not apply"; exit 1; }
+	@echo "building the eco bench with the ECO RTL of $(FAULT_RELEASE)"
+	@verilator $(TB_COMMON_FLAGS) -I$(ECO_RELEASE_BUILD)/rtl --Mdir $(ECO_RELEASE_BUILD)/obj -o fdu_tb $(TB_MODELS) \
+	  $(ECO_RELEASE_RTL) $(ECO_TB_FILES) > $(ECO_RELEASE_BUILD)/build.log 2>&1 \
+	  || { grep -m 5 '%Error' $(ECO_RELEASE_BUILD)/build.log; echo "ECO BENCH CHECK FAULT FAIL: the bench does not build"; exit 1; }
+	@echo "running stall_weights and reply_order on the ECO RTL of $(FAULT_RELEASE)"
+	$(call eco_release_run,stall_weights,uses the old weight,a weight word left out of its frame)
+	$(call eco_release_run,reply_order,after the wrong beam packet,a held-back reply)
 
 # Sign-off's function checks on the ECO copy
 eco-function: eco-cases
