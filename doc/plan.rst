@@ -1005,6 +1005,14 @@ from the first cycle, ``beam_data`` from the first beat that the first release s
 output register has no reset, and ``scan_out`` not at all, because the stitched chains drive it.
 ``make trace`` writes the trace from the RTL of the first release.
 
+Two runs carry a second case with ``+then``: once the first case passes, the testbench applies both
+resets and runs the second. ``reply_order`` sends eight frames back to back to a receiver that is
+ready one ``out_clk`` cycle in five and checks where each status reply lands among the beam packets,
+then sends 40 requests to idle lanes while the receiver holds the stream. ``stall_weights`` writes a
+word for element 0 of group 0 while the lanes stall inside the last group of the frame before, and
+checks that the next frame uses it. ``make bench-check-fault`` and ``make eco-bench-check-fault`` run
+them on the RTL of commit 60e2755, where they must fail.
+
 Two short simulations of the project's own cover what sign-off does not. ``make xcheck`` runs the RTL
 or a netlist in Icarus with four-state values and fails when a control output is unknown after reset.
 ``make scan-sim`` shifts a pattern through each of the eight chains of the final netlist in ``shift``
