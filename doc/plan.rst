@@ -1010,8 +1010,9 @@ resets and runs the second. ``reply_order`` sends eight frames back to back to a
 ready one ``out_clk`` cycle in five and checks where each status reply lands among the beam packets,
 then sends 40 requests to idle lanes while the receiver holds the stream. ``stall_weights`` writes a
 word for element 0 of group 0 while the lanes stall inside the last group of the frame before, and
-checks that the next frame uses it. ``make bench-check-fault`` and ``make eco-bench-check-fault`` run
-them on the RTL of commit 60e2755, where they must fail.
+checks that the next frame uses it. On the RTL of commit 60e2755 ``make bench-check-fault`` runs
+``reply_order`` and ``make eco-bench-check-fault`` runs both with the ECO patch, and each case must
+fail there.
 
 Two short simulations of the project's own cover what sign-off does not. ``make xcheck`` runs the RTL
 or a netlist in Icarus with four-state values and fails when a control output is unknown after reset.
