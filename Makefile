@@ -375,17 +375,22 @@ check-spares: $(FLOW_DIR)/fdu_final.odb
 check-spares-selftest: $(FLOW_DIR)/fdu_final.odb
 	$(OPENROAD) -python scripts/check_spares.py $(FLOW_DIR)/fdu_final.odb $(FLOW_DIR)/reports/spares_selftest.txt --self-test
 
-# Clock insertion and skew over registers and macro clock pins, each mode and corner
+# Clock insertion and skew over registers and macro clock pins, each mode and
+# corner, on the hand-off's parasitics of that corner. Build those with a second
+# make after the final database, because their stamps hash the database and a
+# parallel make could otherwise extract an old one.
 .PHONY: check-clocks check-clocks-selftest
 check-clocks: $(FLOW_DIR)/fdu_final.odb
+	@$(MAKE) --no-print-directory $(HANDOFF_DIR)/fdu_slow.spef $(HANDOFF_DIR)/fdu_fast.spef
 	@status=0; for mode in func func133 shift; do for corner in slow fast; do \
 	    MODE=$$mode CORNERS=$$corner SDC_FILE=constraints/fdu_$$mode.sdc CLOCK_TREE_BUILT=1 \
-	        SPEF_FILE=$(FLOW_DIR)/fdu_final.spef INPUT_DB=$(FLOW_DIR)/fdu_final.odb \
+	        SPEF_FILE=$(HANDOFF_DIR)/fdu_$$corner.spef INPUT_DB=$(FLOW_DIR)/fdu_final.odb \
 	        $(OPENROAD) scripts/check_clocks.tcl 2>&1 | grep '^clocks:' || status=1; \
 	done; done; exit $$status
 check-clocks-selftest: $(FLOW_DIR)/fdu_final.odb
+	@$(MAKE) --no-print-directory $(HANDOFF_DIR)/fdu_slow.spef
 	@MODE=func CORNERS=slow SDC_FILE=constraints/fdu_func.sdc CLOCK_TREE_BUILT=1 CLOCK_SKEW_LIMIT_NS=0.01 \
-	    SPEF_FILE=$(FLOW_DIR)/fdu_final.spef INPUT_DB=$(FLOW_DIR)/fdu_final.odb \
+	    SPEF_FILE=$(HANDOFF_DIR)/fdu_slow.spef INPUT_DB=$(FLOW_DIR)/fdu_final.odb \
 	    $(OPENROAD) scripts/check_clocks.tcl > $(FLOW_DIR)/logs/check_clocks_selftest.log 2>&1 && status=0 || status=$$?; \
 	grep '^clocks:' $(FLOW_DIR)/logs/check_clocks_selftest.log; \
 	if [ $$status -ne 0 ] && grep -q '^clocks: FAIL func slow core_clk skew .* over 0.010 ns' $(FLOW_DIR)/logs/check_clocks_selftest.log; then \

@@ -1,14 +1,20 @@
 # Clock insertion and skew check
-source flow/open.tcl
 set mode $::env(MODE)
 set corner $::env(CORNERS)
 set insertion_limit [expr {[info exists ::env(CLOCK_INSERTION_LIMIT_NS)] ? $::env(CLOCK_INSERTION_LIMIT_NS) : 2.7}]
 set skew_limit [expr {[info exists ::env(CLOCK_SKEW_LIMIT_NS)] ? $::env(CLOCK_SKEW_LIMIT_NS) : 0.6}]
-if {[info exists ::env(SPEF_FILE)]} {
-    read_spef $::env(SPEF_FILE)
-} else {
-    estimate_parasitics -placement
+
+# Require the corner's extracted parasitics
+set spef_file [expr {[info exists ::env(SPEF_FILE)] ? $::env(SPEF_FILE) : ""}]
+if {$spef_file eq "" || ![file isfile $spef_file] || [file size $spef_file] == 0} {
+    puts "clocks: FAIL $mode $corner no parasitics in \"$spef_file\""
+    exit 1
 }
+
+# Open the final database and read the parasitics after the constraints' loads
+source flow/open.tcl
+read_spef $spef_file
+puts "clocks: $mode at $corner, parasitics from $spef_file"
 set block [ord::get_db_block]
 
 # Clock pins of the macros, which the registers' list may also hold
@@ -27,7 +33,7 @@ puts "clocks: $mode at $corner, [llength $macro_pins] macro clock pins"
 
 # Late rise arrival at every register and macro clock pin that the clock reaches
 set report [open $::env(FLOW_DIR)/reports/clocks_${mode}_$corner.txt w]
-puts $report "# mode corner clock sinks macro_pins insertion_ns earliest_ns skew_ns macro_lead_ns"
+puts $report "# mode corner clock sinks macro_pins insertion_ns earliest_ns skew_ns macro_lead_ns parasitics"
 set failures {}
 foreach clock {core_clk out_clk} {
     set pins [concat [all_registers -clock $clock -clock_pins] $macro_pins]
@@ -65,7 +71,7 @@ foreach clock {core_clk out_clk} {
     set skew [expr {$latest - $earliest}]
     set register_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
     set lead [expr {[llength $macro_arrivals] ? $register_mean - [tcl::mathfunc::min {*}$macro_arrivals] : 0.0}]
-    set line [format "%s %s %s %d %d %.3f %.3f %.3f %.3f" $mode $corner $clock [llength $arrivals] [llength $macro_arrivals] $latest $earliest $skew $lead]
+    set line [format "%s %s %s %d %d %.3f %.3f %.3f %.3f %s" $mode $corner $clock [llength $arrivals] [llength $macro_arrivals] $latest $earliest $skew $lead $spef_file]
     puts $report $line
     puts "clocks: $line"
     if {$latest > $insertion_limit} {
