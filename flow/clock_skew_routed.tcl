@@ -40,7 +40,52 @@ proc delay_capture_leaves_routed {clock margin buffer max_stages stage_delay} {
             lappend plan [list $name $stages $in_slack $leaf_latest]
         }
     }
+
+    # A capture register that hangs on a branch net, beside the buffers
+    # that the net drives, gets stages of its own ahead of its clock pin
+    set leaves [clock_skew_leaves $clock]
+    set register_plan {}
+    dict for {name cell} [clock_skew_captures $margin] {
+        set clock_pin [$cell findITerm CLK]
+        if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL" || [dict exists $leaves [[$clock_pin getNet] getName]]} {
+            continue
+        }
+        set pin [clock_skew_pin $clock_pin]
+        set register [get_cells -of_objects $pin]
+        set ins [find_timing_paths -to $register -path_delay max -group_path_count 1 -sort_by_slack]
+        set in_slack [expr {[llength $ins] ? [get_property [lindex $ins 0] slack] : 1e9}]
+        set outs [find_timing_paths -from $register -path_delay max -group_path_count 1 -sort_by_slack]
+        set out_slack [expr {[llength $outs] ? [get_property [lindex $outs 0] slack] : 1e9}]
+        set arrival [clock_skew_arrival $pin]
+        set stages [expr {int(ceil(($margin - $in_slack) / $stage_delay))}]
+        set stages [expr {min($stages, $max_stages, int(floor(($latest - $arrival) / $stage_delay)), \
+            int(floor(($out_slack - $margin - 0.15) / $stage_delay)))}]
+        if {$in_slack < $margin && $stages > 0} {
+            lappend register_plan [list $cell $stages $in_slack $arrival [[$clock_pin getNet] getName]]
+        }
+    }
+
     set added {}
+    foreach item $register_plan {
+        lassign $item cell stages in_slack arrival branch
+        lassign [$cell getLocation] x y
+        set load [$cell findITerm CLK]
+        for {set stage 0} {$stage < $stages} {incr stage} {
+            set index [llength $added]
+            insert_buffer -buffer_cell $buffer -load_pins [clock_skew_pin $load] \
+                -location [list [expr {$x / double($micron)}] [expr {$y / double($micron)}]] \
+                -buffer_name clock_skew_routed_buffer_$index -net_name clock_skew_routed_net_$index
+            set new_buffer [[[$load getNet] getFirstOutput] getInst]
+            if {![string match clock_skew_routed_buffer_* [$new_buffer getName]]} {
+                error "clock skew: no new buffer ahead of [$cell getName]"
+            }
+            [$load getNet] setSigType CLOCK
+            lappend added $new_buffer
+            set load [$new_buffer findITerm A]
+        }
+        puts [format "clock skew: routed register %s on branch %s at %.3f ns, read slack %.3f ns, %d stages ahead" \
+            [$cell getName] $branch $arrival $in_slack $stages]
+    }
     foreach item $plan {
         lassign $item name stages in_slack leaf_latest
         set net [$block findNet $name]
@@ -62,7 +107,7 @@ proc delay_capture_leaves_routed {clock margin buffer max_stages stage_delay} {
         }
         puts [format "clock skew: routed leaf %s at %.3f ns, read slack %.3f ns, %d stages ahead" $name $leaf_latest $in_slack $stages]
     }
-    puts [format "clock skew: %d buffers ahead of %d capture leaves on the routed wires, latest register %.3f ns" \
-        [llength $added] [llength $plan] $latest]
+    puts [format "clock skew: %d buffers ahead of %d capture leaves and %d registers on branch nets on the routed wires, latest register %.3f ns" \
+        [llength $added] [llength $plan] [llength $register_plan] $latest]
     return $added
 }
