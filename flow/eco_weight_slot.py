@@ -350,31 +350,22 @@ report("pending flag moved to the slot at "
 
 # Read pair 0 again when the slot rewrites the early word: the written
 # macro passes the new word through, and the access stage captures it.
-# The macros' enables take the read under the core reset and scan gates
-# that their own read has.
-core_reset = pin_net(find_inst("u_weight_store.access_read_north$_*", flop=True), "RESET_B")
+# The read comes from registers that change only at clock edges, so it
+# takes the scan gate but not the core reset gate. A spare buffer drives
+# its long wire to the macros, and the ORs stand behind the macros' hold
+# cells, which the new path does not need.
 scan_enable = block.findBTerm("scan_en").getNet()
 group_slot = gate("inv", "u_advance.group_slot", {"A": group_slot_low})
 rewrite_low = gate("nand3", "u_advance.eco_early_rewrite_low",
                    {"A": pending, "B": early_word, "C": group_slot})
-rewrite = gate("inv", "u_advance.early_rewrite", {"A": rewrite_low})
-rewrite_open_low = gate("nand2", "u_weight_store.eco_rewrite_open_low", {"A": rewrite, "B": core_reset})
-rewrite_read = gate("nor2", "u_weight_store.eco_rewrite_read", {"A": rewrite_open_low, "B": scan_enable})
-
-
-def input_ahead_of_hold(pin):
-    # Gate ahead of the pin's hold cell, so the new path keeps its delay
-    driver = driver_of(pin.getNet())
-    if driver is not None and driver.getInst().getMaster().getName().startswith("sg13g2_dlygate"):
-        return driver.getInst().findITerm("A")
-    return pin
+reread_near = gate("nor2", "u_advance.eco_weight_reread_near", {"A": rewrite_low, "B": scan_enable})
+reread = gate("buf", "u_advance.weight_reread", {"A": reread_near})
 
 
 def or_into(pins, extra, name):
     # One OR for each net that the pins share
     by_net = {}
     for pin in pins:
-        pin = input_ahead_of_hold(pin)
         by_net.setdefault(pin.getNet().getName(), []).append(pin)
     for index, (net_name, group) in enumerate(sorted(by_net.items())):
         points = [centre(pin.getInst()) for pin in group]
@@ -387,15 +378,23 @@ def or_into(pins, extra, name):
 
 
 pair0_macros = [find_inst(f"u_weight_store.u_wt_ram{index}.u_macro") for index in range(2)]
-or_into([macro.findITerm(pin) for macro in pair0_macros for pin in ("A_REN", "A_MEN")], rewrite_read,
+or_into([macro.findITerm(pin) for macro in pair0_macros for pin in ("A_REN", "A_MEN")], reread,
         "u_weight_store.eco_pair0_enable")
 access_flop = find_inst("u_weight_store.access_read_north$_*", flop=True)
-or_into([access_flop.findITerm("D")], rewrite, "u_weight_store.eco_access_read_north")
+or_into([access_flop.findITerm("D")], reread, "u_weight_store.eco_access_read_north")
 
 # Revision field of status word 1: bit 16 falls and bit 17 rises
 reply_active = flop_output("u_out_fifo.reply_active")
 reply_index = [flop_output(f"u_out_fifo.reply_index[{index}]") for index in range(2)]
 fifo_macro = find_inst("u_out_fifo.u_out_fifo_ram.u_macro")
+
+
+def input_ahead_of_hold(pin):
+    # Gate ahead of the pin's hold cell, so the new path keeps its delay
+    driver = driver_of(pin.getNet())
+    if driver is not None and driver.getInst().getMaster().getName().startswith("sg13g2_dlygate"):
+        return driver.getInst().findITerm("A")
+    return pin
 
 
 def data_input(bit):
