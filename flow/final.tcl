@@ -7,8 +7,10 @@ set flow_dir $::env(FLOW_DIR)
 # does not follow, and sign-off then fails the net; routing it again gives
 # the same wires. A spare input so reached moves to another tie cell of
 # its island with room, which only rewires the tie, and both nets are
-# routed again. Each check runs in a session of its own, as extraction
-# changes the database that it reads; up to three rounds.
+# routed again. Where every tie of the island is full, the island gets
+# one more tie cell, placed with every other cell locked. Each check runs
+# in a session of its own, as extraction changes the database that it
+# reads; up to three rounds.
 proc final_partial_pins {db} {
     set out $::env(FLOW_DIR)/reports/partial_pins.txt
     exec env INPUT_DB=$db PARTIAL_OUT=$out CORNERS=slow openroad -no_splash -exit scripts/partial_nets.tcl \
@@ -18,11 +20,29 @@ proc final_partial_pins {db} {
 set block [ord::get_db_block]
 set tie_master [lindex $spare_tie 0]
 set pins [final_partial_pins $::env(INPUT_DB)]
+
+# Add a tie cell to an island, beside the spare that needs it
+proc final_new_tie {block island master x y} {
+    set index 0
+    while {[$block findInst ${island}_tie_$index] ne "NULL"} {
+        incr index
+    }
+    set tie [odb::dbInst_create $block $master ${island}_tie_$index]
+    $tie setLocation $x $y
+    $tie setPlacementStatus PLACED
+    set net [odb::dbNet_create $block ${island}_tie_net_$index]
+    [$tie findITerm L_LO] connect $net
+    $tie setDoNotTouch 1
+    $net setDoNotTouch 1
+    puts "final: added [$tie getName] to island $island"
+    return $net
+}
 for {set round 1} {[llength $pins] > 0} {incr round} {
     if {$round > 3} {
         error "final: nets still partly unrouted after three rounds: [join $pins {, }]"
     }
     set nets [dict create]
+    set added_ties {}
     foreach name $pins {
         set iterm [sta::sta_to_db_pin [get_pins $name]]
         set net [$iterm getNet]
@@ -32,10 +52,12 @@ for {set round 1} {[llength $pins] > 0} {incr round} {
             continue
         }
         lassign [[$iterm getInst] getLocation] x y
+        set island [regsub {_[a-z0-9]+_[0-9]+$} [[$iterm getInst] getName] ""]
         set best ""
         set best_distance 0
         foreach other [$block getInsts] {
-            if {[[$other getMaster] getName] ne $tie_master || $other eq [$driver getInst]} {
+            if {[[$other getMaster] getName] ne $tie_master || $other eq [$driver getInst]
+                || ![string match ${island}_tie_* [$other getName]]} {
                 continue
             }
             set other_net [[$other findITerm L_LO] getNet]
@@ -50,7 +72,9 @@ for {set round 1} {[llength $pins] > 0} {incr round} {
             }
         }
         if {$best eq ""} {
-            continue
+            set best [final_new_tie $block $island [[ord::get_db] findMaster $tie_master] $x $y]
+            lappend added_ties [[$best getFirstOutput] getInst]
+            set best_distance 0
         }
         # Spares and their tie nets are dont_touch: lifted for the rewiring alone
         set spare [$iterm getInst]
@@ -65,6 +89,24 @@ for {set round 1} {[llength $pins] > 0} {incr round} {
         $best setDoNotTouch [lindex $kept 2]
         dict set nets [$best getName] $best
         puts "final: $name from [$net getName] to [$best getName], [expr {$best_distance / 1000.0}] um away"
+    }
+    # Place the added ties with every other cell locked, and fill again
+    if {[llength $added_ties] > 0} {
+        set locked {}
+        foreach inst [$block getInsts] {
+            if {[lsearch -exact $added_ties $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
+                $inst setPlacementStatus LOCKED
+                lappend locked $inst
+            }
+        }
+        remove_fillers
+        detailed_placement
+        foreach inst $locked {
+            $inst setPlacementStatus PLACED
+        }
+        filler_placement $fill_cells
+        global_connect
+        check_placement -verbose
     }
     puts "final: round $round, [dict size $nets] nets routed again: [join [dict keys $nets] {, }]"
     set_thread_count $::env(ROUTE_THREADS)
