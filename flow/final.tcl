@@ -99,8 +99,11 @@ for {set round 1} {[llength $pins] > 0} {incr round} {
                 lappend locked $inst
             }
         }
+        # The routed rows keep gaps only where fill stood, so the tie goes in without padding
         remove_fillers
+        set_placement_padding -global -left 0 -right 0
         detailed_placement
+        set_placement_padding -global -left $place_padding -right $place_padding
         foreach inst $locked {
             $inst setPlacementStatus PLACED
         }
