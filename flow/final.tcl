@@ -32,7 +32,6 @@ proc final_new_tie {block island master x y} {
     $tie setPlacementStatus PLACED
     set net [odb::dbNet_create $block ${island}_tie_net_$index]
     [$tie findITerm L_LO] connect $net
-    $tie setDoNotTouch 1
     $net setDoNotTouch 1
     puts "final: added [$tie getName] to island $island"
     return $net
@@ -106,6 +105,11 @@ for {set round 1} {[llength $pins] > 0} {incr round} {
         set_placement_padding -global -left $place_padding -right $place_padding
         foreach inst $locked {
             $inst setPlacementStatus PLACED
+        }
+
+        # Protect the added ties like every other spare, once they stand where they stay
+        foreach inst $added_ties {
+            $inst setDoNotTouch 1
         }
         filler_placement $fill_cells
         global_connect
