@@ -89,8 +89,10 @@ for {set round 1} {[llength $pins] > 0} {incr round} {
         dict set nets [$best getName] $best
         puts "final: $name from [$net getName] to [$best getName], [expr {$best_distance / 1000.0}] um away"
     }
-    # Place the added ties with every other cell locked, and fill again
+    # Place the added ties with every other cell locked, and fill again. The fill goes first, since a
+    # locked filler stays.
     if {[llength $added_ties] > 0} {
+        remove_fillers
         set locked {}
         foreach inst [$block getInsts] {
             if {[lsearch -exact $added_ties $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
@@ -99,7 +101,6 @@ for {set round 1} {[llength $pins] > 0} {incr round} {
             }
         }
         # The routed rows keep gaps only where fill stood, so the tie goes in without padding
-        remove_fillers
         set_placement_padding -global -left 0 -right 0
         detailed_placement
         set_placement_padding -global -left $place_padding -right $place_padding
