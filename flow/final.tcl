@@ -100,21 +100,19 @@ for {set round 1} {[llength $pins] > 0} {incr round} {
                 lappend locked $inst
             }
         }
-        # The routed rows keep gaps only where fill stood, so the tie goes in without padding
-        set_placement_padding -global -left 0 -right 0
         detailed_placement
-        set_placement_padding -global -left $place_padding -right $place_padding
         foreach inst $locked {
             $inst setPlacementStatus PLACED
         }
 
-        # Protect the added ties like every other spare, once they stand where they stay
-        foreach inst $added_ties {
-            $inst setDoNotTouch 1
-        }
         filler_placement $fill_cells
         global_connect
         check_placement -verbose
+
+        # Protect the added ties like every other spare, once they stand where they stay and have supplies
+        foreach inst $added_ties {
+            $inst setDoNotTouch 1
+        }
     }
     puts "final: round $round, [dict size $nets] nets routed again: [join [dict keys $nets] {, }]"
     set_thread_count $::env(ROUTE_THREADS)
