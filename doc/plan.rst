@@ -523,13 +523,15 @@ are clocked: the tree stage judges the capture leaves on placement parasitics, w
 nets near the corner-turn banks about 0.3 ns late, so it stopped those leaves after one stage, while
 the routed skew of 0.538 ns left room. Run 024 therefore puts the capture-leaf stages again on the
 routed database, in the clock ECO stage (``flow/clock_skew_routed.tcl``): one stage ahead of each of
-36 capture leaves, each within the latest register arrival. Sign-off's timing then passes in every
+36 capture leaves, each within the latest register arrival. A capture register that the tree left on
+a branch net gets stages ahead of its own clock pin there, by the same count. Sign-off's timing then passes in every
 mode: ``func133`` setup +0.058 ns at slow, hold +0.026 ns at fast. A change of RTL was not needed:
 each read path holds one gate.
 
 Two faults that the runs found are fixed in the flow. The final stage now fails on a net that
 extraction reads as partly unrouted, which a spare's tie net was in runs 021 and 022 (a patch that
-extraction drops), and moves such a spare input to another tie cell before routing both nets again.
+extraction drops), and moves such a spare input to another tie cell of its island before routing
+both nets again. An island whose ties are full gets one more tie cell for it.
 The clock ECO stage repairs setup on the routed wires before the final stage.
 
 Release 1.3 is commit 6a35088. Run 027 built it from a clean clone with the same layouts as runs 024

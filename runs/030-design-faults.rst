@@ -1,0 +1,94 @@
+Run 030: new base and ECO revision for the design faults, working build
+========================================================================
+
+The base RTL changes at commits f6982a7 and 6e4d71b, and the ECO patch at 933de3b and 10534de,
+mend five faults: a reply held back behind beam packets under a slow receiver, FIFO pointers cleared
+between clock edges by the other domain's reset (output reset into the framer, core reset into the
+read port), the weight macros' pins moving between edges as the core reset arrives, and, in the ECO
+revision, a word for the early-read element 0 that missed the next frame after a stall. The base
+was laid out again from its RTL and the ECO made again as a metal-only change on it, in a working
+build (``/var/cache``, four threads and eight for routing). Three faults of the flow showed on the
+way, each fixed by a flow change and the stages after it run again.
+
+Before layout
+-------------
+
+On the mended RTL every run of both revisions passes, with the two new ones (``reply_order`` and
+``stall_weights``), the base's port trace on the sustained workload is identical to the first
+release's (10,413 port changes) and the ECO's to its own reference, ``make xcheck`` passes, and
+``make bench-check-fault`` and ``make eco-bench-check-fault`` fail the RTL of commit 60e2755 as they
+must. ``make reset-crossings`` passes both revisions (888 paths, each listed with its reason) and its
+fault target fails the RTL of 508451b at the three places. Sign-off's function checks
+(``make ci-function``): bench, coverage and mutants pass, with four survivors of the draw
+(early-read consume, fringe load flag, the delay rotator's index valid, the weight store's pass
+register), each of a kind that the plan's Verification section lists.
+
+Synthesis gives 2,083,752 um2 (2,076,611 um2 for release 1.3's RTL): the synchronous resets of the
+weight path add a gate ahead of each register that had an asynchronous clear.
+
+Faults of the flow
+------------------
+
+1. **A capture register on a branch net.** The first layout read ``func133`` setup -0.022 ns at slow
+   on the flow's parasitics, at ``u_weight_store.capture[79]``. The tree had left it on the level-6
+   branch ``clknet_6_55_0_core_clk_regs``, clocked at 1.694 ns, before its SRAM at 1.742 ns, and the
+   routed capture-leaf step handled only leaves. The step now gives such a register stages of its
+   own (commit 09e24b5): two here, and the clock ECO stage then read +0.149 ns.
+
+   ::
+
+      clock skew: routed register u_weight_store.capture\[79\]$_DFFE_PP_ on branch clknet_6_55_0_core_clk_regs at 1.870 ns, read slack -0.023 ns, 2 stages ahead
+      clock skew: 55 buffers ahead of 53 capture leaves and 1 registers on branch nets on the routed wires, latest register 2.240 ns
+      clock_eco: setup on the routed wires 0.149 ns at slow
+
+2. **The ECO's read of a rewritten early word.** Made first on that base, the ECO missed
+   ``func133`` by 1.82 ns at ``A_MEN`` of ``u_wt_ram1``: the script took ``core_reset_n`` from a leaf
+   of the reset tree, 4.2 ns after its synchronizer, one spare ``nor2`` drove four ORs 0.5 to 0.9 mm
+   away with 1.6 ns of slew, and the ORs stood ahead of the macros' 0.75 ns hold cells. The read
+   comes from registers that change only at clock edges and writes nothing, so the ECO RTL now gives
+   it outside the core reset gate, and the script buffers it and ORs it behind the hold cells
+   (commit 10534de). On the same base the ECO's only setup miss was then the base's own
+   ``capture[79]`` path, and sign-off's ``equiv`` passed (6 of 6, with ``scan_en`` at 0).
+3. **Spare inputs moved off their island.** Six of the eight loads of ``spare_i021_tie_net_1``,
+   in island 21 at the west core edge, were read as partly unrouted after the clock ECO had routed
+   the net again twice. The final stage moved them to the nearest tie with room anywhere, up to
+   376 um away, and ``make check-spares`` failed the base. The stage now keeps the move within the
+   island and adds a tie cell to an island whose ties are full (commits 64f0267 to 862586c). Here
+   one input moved to ``spare_i021_tie_net_4`` and five to the new ``spare_i021_tie_5``, and one
+   round of routing made every loaded net whole:
+
+   ::
+
+      final: added spare_i021_tie_5 to island spare_i021
+      final: round 1, 3 nets routed again: spare_i021_tie_net_1, spare_i021_tie_net_4, spare_i021_tie_net_5
+      final: every loaded net is whole in the extracted parasitics
+
+Base
+----
+
+Detailed routing ended with 0 violations and 0 antenna violations. Stage times: clock tree 462 s,
+global routing 604 s, detailed routing 995 s, clock ECO 2,204 s, final 342 s.
+
+.. list-table:: Flow timing of the base on the final nominal parasitics (ns)
+   :header-rows: 1
+
+   * - Mode and corner
+     - Setup
+     - Hold
+   * - ``func133``, slow
+     - +0.149
+     - +0.193
+   * - ``func``, slow
+     - +0.982
+     - +0.193
+   * - ``func``, fast
+     - +2.823
+     - +0.028
+   * - ``shift``, slow
+     - +1.856
+     - +0.202
+
+``make check-spares``: ``spares: PASS``, farthest cell 142.7 um from an island.
+
+The sign-off figures of this layout come from the release run (run 031), which builds the same
+commits from a clean clone.
