@@ -40,6 +40,9 @@ for {set round 1} {[llength $pins] > 0} {incr round} {
     if {$round > 3} {
         error "final: nets still partly unrouted after three rounds: [join $pins {, }]"
     }
+    # Start incremental routing ahead of the changes, so that a new tie's net is routed too
+    set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$max_routing_layer
+    global_route -start_incremental
     set nets [dict create]
     set added_ties {}
     foreach name $pins {
@@ -116,8 +119,6 @@ for {set round 1} {[llength $pins] > 0} {incr round} {
     }
     puts "final: round $round, [dict size $nets] nets routed again: [join [dict keys $nets] {, }]"
     set_thread_count $::env(ROUTE_THREADS)
-    set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$max_routing_layer
-    global_route -start_incremental
     dict for {name net} $nets {
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
@@ -176,27 +177,46 @@ file rename -force $spef_file.tmp $spef_file
 # does not follow, and sign-off then reads the net as partly unrouted.
 read_spef $spef_file
 report_parasitic_annotation -report_unannotated > $flow_dir/reports/parasitic_annotation.txt
+# A driver without any parasitics is a fault too where its net has loads: a spare's unused output has
+# none, an unrouted net has some.
 set partial {}
 set counted 0
-set in_partial 0
+set section ""
 foreach line [split [exec cat $flow_dir/reports/parasitic_annotation.txt] "\n"] {
     if {[regexp {^Found (\d+) partially unannotated drivers} $line -> count]} {
-        set counted 1
-        set in_partial 1
+        incr counted
+        set section partial
+        continue
+    }
+    if {[regexp {^Found (\d+) unannotated drivers} $line -> count]} {
+        incr counted
+        set section unannotated
         continue
     }
     if {[regexp {^Found} $line]} {
-        set in_partial 0
+        set section ""
         continue
     }
-    if {$in_partial && [regexp {^\s+(\S+)\s*$} $line -> pin_name]} {
-        lappend partial $pin_name
+    if {$section ne "" && [regexp {^\s+(\S+)\s*$} $line -> pin_name]} {
+        if {$section eq "partial"} {
+            lappend partial $pin_name
+            continue
+        }
+        set net [[sta::sta_to_db_pin [get_pins $pin_name]] getNet]
+        if {$net ne "NULL"} {
+            foreach iterm [$net getITerms] {
+                if {[$iterm isInputSignal]} {
+                    lappend partial $pin_name
+                    break
+                }
+            }
+        }
     }
 }
-if {!$counted} {
-    error "final: no count of partially unannotated drivers in the annotation report"
+if {$counted != 2} {
+    error "final: the annotation report lacks the count of unannotated or partially unannotated drivers"
 }
 if {[llength $partial] > 0} {
-    error "final: [llength $partial] nets are partly missing from the extracted parasitics, driven by [join $partial {, }]"
+    error "final: [llength $partial] loaded nets are missing from the extracted parasitics in whole or in part, driven by [join $partial {, }]"
 }
 puts "final: every loaded net is whole in the extracted parasitics"
