@@ -7,7 +7,7 @@ between clock edges by the other domain's reset (output reset into the framer, c
 read port), the weight macros' pins moving between edges as the core reset arrives, and, in the ECO
 revision, a word for the early-read element 0 that missed the next frame after a stall. The base
 was laid out again from its RTL and the ECO made again as a metal-only change on it, in a working
-build (``/var/cache``, four threads and eight for routing). Three faults of the flow showed on the
+build (``/var/cache``, four threads and eight for routing). Four faults of the flow showed on the
 way, each fixed by a flow change and the stages after it run again.
 
 Before layout
@@ -62,6 +62,16 @@ Faults of the flow
       final: added spare_i021_tie_5 to island spare_i021
       final: round 1, 3 nets routed again: spare_i021_tie_net_1, spare_i021_tie_net_4, spare_i021_tie_net_5
       final: every loaded net is whole in the extracted parasitics
+
+4. **The added tie's net was not routed.** The first release run (run 031) of that base failed
+   sign-off's ``parasitics`` and ``routing`` checks on ``spare_i021_tie_net_5`` (``spare_i021_nor2_1/B
+   on Metal1 ... does not reach spare_i021_nor2_1/A``): the stage had made the new net before it
+   started incremental routing, so the router never saw it, and its own check looked only at partly
+   annotated nets. The stage now starts incremental routing ahead of its changes, and its check also
+   fails a loaded net with no parasitics at all; on the faulty database it printed ``final: 1 loaded
+   nets are missing from the extracted parasitics in whole or in part, driven by
+   spare_i021_tie_5/L_LO`` (commit 045f9e0). On the rebuilt base, sign-off's ``routing`` and
+   ``parasitics`` checks passed (``signoff run --only routing,parasitics``, 6 of 6 and 3 of 3).
 
 Base
 ----
