@@ -164,8 +164,8 @@ eco-check-fault: eco-cases eco-bench-build
 	@mkdir -p $(ECO_FAULT_BUILD)
 	@cp -r $(ECO_BUILD)/rtl $(ECO_FAULT_BUILD)/
 
-# Group check, with a word for element 0 of the group being started written at once
-	@sed -i 's/assign slot_open = idle_slot | (group_slot & ~early_word);/assign slot_open = idle_slot | group_slot;/' \
+# Group check, with a word for element 0 of the group being started written without the read of it again
+	@sed -i 's/assign weight_reread = early_rewrite & ~scan_en;/assign weight_reread = 1'"'"'b0;/' \
 	  $(ECO_FAULT_BUILD)/rtl/fdu_advance.sv
 	@cmp -s $(ECO_BUILD)/rtl/fdu_advance.sv $(ECO_FAULT_BUILD)/rtl/fdu_advance.sv \
 	  && { echo "ECO CHECK FAULT FAIL: the element 0 rule was not removed"; exit 1; } || true
