@@ -1,18 +1,18 @@
 name,figure,value
 fdu,bench_frame_cycles,4096
-fdu,cell_area_um2,924929
+fdu,cell_area_um2,924471
 fdu,core_area_um2,3.70939e+06
 fdu,die_area_um2,3.79579e+06
-fdu,excepted_endpoints,4050
+fdu,excepted_endpoints,4032
 fdu,exceptions,12
-fdu,hold_slack_ns,0.025702
+fdu,hold_slack_ns,0.022065
 fdu,max_delays_ns,13
 fdu,period_ns,8.333
-fdu,power_mw,54.0307
-fdu,setup_slack_ns,0.057871
-fdu,synth_cells,77611
-fdu,timed_endpoints,43940
-fdu,wire_length_um,2.90131e+06
+fdu,power_mw,54.0949
+fdu,setup_slack_ns,0.135991
+fdu,synth_cells,77654
+fdu,timed_endpoints,43493
+fdu,wire_length_um,2.8936e+06
 fdu_eco,bench_frame_cycles,4096
 fdu_eco,cell_area_um2,924929
 fdu_eco,core_area_um2,3.70939e+06
