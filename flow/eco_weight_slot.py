@@ -224,10 +224,11 @@ def split_scan_load(net):
     return shared
 
 
-def gate(kind, net_name, pins, toward=()):
-    # One gate of the change on a spare, its output on a new net
+def gate(kind, net_name, pins, toward=(), near=()):
+    # One gate of the change on a spare, its output on a new net, taken near its sources and loads, or near the
+    # given points alone
     sources = {pin: tap(net) for pin, net in pins.items()}
-    points = [point for net in sources.values() for point in net_points(net)] + list(toward)
+    points = list(near) or [point for net in sources.values() for point in net_points(net)] + list(toward)
     spare = take(kind, points)
     for pin, net in sources.items():
         rewire(spare.findITerm(pin), net)
@@ -353,7 +354,8 @@ report("pending flag moved to the slot at "
 # The read comes from registers that change only at clock edges, so it
 # takes the scan gate but not the core reset gate. A spare buffer drives
 # its long wire to the macros, and the ORs stand behind the macros' hold
-# cells, which the new path does not need.
+# cells, which the new path does not need, on the spares nearest the pins,
+# so that the hold cells keep a short load.
 scan_enable = block.findBTerm("scan_en").getNet()
 group_slot = gate("inv", "u_advance.group_slot", {"A": group_slot_low})
 rewrite_low = gate("nand3", "u_advance.eco_early_rewrite_low",
@@ -369,8 +371,8 @@ def or_into(pins, extra, name):
         by_net.setdefault(pin.getNet().getName(), []).append(pin)
     for index, (net_name, group) in enumerate(sorted(by_net.items())):
         points = [centre(pin.getInst()) for pin in group]
-        either_low = gate("nor2", f"{name}_low_{index}", {"A": group[0].getNet(), "B": extra}, toward=points)
-        either = gate("inv", f"{name}_{index}", {"A": either_low}, toward=points)
+        either_low = gate("nor2", f"{name}_low_{index}", {"A": group[0].getNet(), "B": extra}, near=points)
+        either = gate("inv", f"{name}_{index}", {"A": either_low}, near=points)
         for pin in group:
             rewire(pin, either)
         report(f"{net_name} or the rewrite read at "
