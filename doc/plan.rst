@@ -534,11 +534,11 @@ extraction drops), and moves such a spare input to another tie cell of its islan
 both nets again. An island whose ties are full gets one more tie cell for it.
 The clock ECO stage repairs setup on the routed wires before the final stage.
 
-Release 1.3 is commit 6a35088. Run 027 built it from a clean clone with the same layouts as runs 024
-and 025, and both revisions passed sign-off under ``--release``, with ``func133`` setup +0.058 ns at
-slow. On the flow's parasitics the 331 endpoints under +0.3 ns are all SRAM read paths, the worst
-+0.098 ns (``runs/024-worst-paths.txt``). No RTL change was made for the grade, so the RTL freeze
-commit is still 508451b.
+Release 1.3 (commit 6a35088, run 027) passed sign-off with ``func133`` setup +0.058 ns at slow, every
+endpoint under +0.3 ns an SRAM read path (``runs/024-worst-paths.txt``). The layout of release 1.4,
+from the RTL changed for the design faults, has ``func133`` setup +0.136 ns and hold +0.022 ns at
+fast in the base (run 031), with the worst path again an SRAM read (``u_wt_ram2`` into
+``u_weight_store.capture[184]``).
 
 Floorplan
 ---------
