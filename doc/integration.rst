@@ -110,8 +110,8 @@ The chip connects them from horizontal TopMetal2, which the block leaves free. I
 Metal5 straps carry the supply over the rows and the SRAMs, whose Metal4 supply pins they cross, and
 Metal1 rails follow the rows. Signals stay on Metal1 to Metal5. The block's own static drop is at most
 3% on each rail at the sustained workload's power, and the chip's grid drop comes on top of it.
-On that workload, at the typical corner in ``func`` mode, the block draws 54.0 mW in either
-revision (release 1.3, runs 024, 025 and 027). Power is judged at 120 MHz in ``func`` only; the 133 MHz grade draws
+On that workload, at the typical corner in ``func`` mode, the block draws 54.1 mW (release 1.4's
+base, run 031). Power is judged at 120 MHz in ``func`` only; the 133 MHz grade draws
 more in proportion to its clock, and no figure for it is given.
 
 Configuration after power-up
@@ -146,7 +146,8 @@ chip's own views need no change beyond the new models and netlist.
 
 The base keeps 99 islands of spare cells for later changes: NAND, NOR, AOI, OAI, XOR, XNOR,
 multiplexer, inverter and buffer cells, a delay cell, a scan flop on the core reset and two antenna
-diodes in each. The ECO of release 1.3 uses 35 of their 2,376 cells. ``make check-spares`` lists each island's
+diodes in each, and island 21 holds a sixth tie cell. The ECO of release 1.4 uses 49 of their 2,377
+cells, and two of their diodes for antennas. ``make check-spares`` lists each island's
 place, and the plan's Spare cells section says how a change connects them.
 
 Hand-off views
@@ -157,9 +158,10 @@ to ``build/handoff/base`` from the final database, DEF and GDS that ``make gds``
 ``make handoff REVISION=eco`` writes the ECO revision's views to ``build/handoff/eco`` from the
 ECO's final files, which have the same names. A view is rebuilt
 only when the content of its inputs changes, and building the views never starts a flow stage.
-Release 1.3 adds the ``func133`` constraints and models to each revision, 19 views in all. The
-figures for these views and for the checks below are from release 1.3's views, as run 027 built
-them from a clean clone; the working build's views of run 026 have the same bytes.
+Each revision has the ``func``, ``func133`` and ``shift`` constraints and models, 19 views in all.
+The figures for the views and for the checks below are from release 1.3's views, as run 027 built
+them from a clean clone. Release 1.4's base views passed the same checks in run 031, and their
+figures were not copied here.
 
 .. list-table::
    :header-rows: 1
