@@ -147,7 +147,7 @@ chip's own views need no change beyond the new models and netlist.
 The base keeps 99 islands of spare cells for later changes: NAND, NOR, AOI, OAI, XOR, XNOR,
 multiplexer, inverter and buffer cells, a delay cell, a scan flop on the core reset and two antenna
 diodes in each, and island 21 holds a sixth tie cell. The ECO of release 1.4 uses 49 of their 2,377
-cells, and two of their diodes for antennas. ``make check-spares`` lists each island's
+cells, and three of their diodes for antennas. ``make check-spares`` lists each island's
 place, and the plan's Spare cells section says how a change connects them.
 
 Hand-off views
