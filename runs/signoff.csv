@@ -14,16 +14,16 @@ fdu,synth_cells,77654
 fdu,timed_endpoints,43493
 fdu,wire_length_um,2.8936e+06
 fdu_eco,bench_frame_cycles,4096
-fdu_eco,cell_area_um2,924929
+fdu_eco,cell_area_um2,924471
 fdu_eco,core_area_um2,3.70939e+06
 fdu_eco,die_area_um2,3.79579e+06
-fdu_eco,excepted_endpoints,4050
+fdu_eco,excepted_endpoints,4030
 fdu_eco,exceptions,12
-fdu_eco,hold_slack_ns,0.000644
+fdu_eco,hold_slack_ns,0.022046
 fdu_eco,max_delays_ns,13
 fdu_eco,period_ns,8.333
-fdu_eco,power_mw,54.0363
-fdu_eco,setup_slack_ns,0.05787
-fdu_eco,synth_cells,77433
-fdu_eco,timed_endpoints,43943
-fdu_eco,wire_length_um,2.90801e+06
+fdu_eco,power_mw,54.1051
+fdu_eco,setup_slack_ns,0.135946
+fdu_eco,synth_cells,77528
+fdu_eco,timed_endpoints,43493
+fdu_eco,wire_length_um,2.90204e+06
