@@ -280,3 +280,21 @@ runs.
      - 0
      - 0
      - 0.925
+   * - 030
+     - 9758115
+     - the design faults' new base and ECO revision, working build: four flow faults fixed on the way; ECO sign-off under ``--release`` passes every check but ``record`` (figures moved; recorded at c5657af)
+     - +0.969 (``func133`` +0.136)
+     - 0
+     - +0.022 (fast)
+     - 0
+     - 0
+     - 0.924
+   * - 031
+     - 045f9e0
+     - release 1.4's base from a clean clone: ``SIGNOFF PASS fdu: 29 passed`` under ``--release`` after the record of its new figures; own checks, hand-off views and their checks pass; ECO part stopped
+     - +0.969 (``func133`` +0.136)
+     - 0
+     - +0.022 (fast)
+     - 0
+     - 0
+     - 0.924

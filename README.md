@@ -3,220 +3,156 @@
 Kildare-FDU is the delay, beamforming and fringe-stopping block of a radio-telescope beamformer ASIC.
 It takes 32 elements of a phased-array feed over 64 channels, corrects each element's delay as a
 phase per channel, forms 16 partial beams with eight complex multiply-accumulate lanes, and removes
-each beam's fringe rotation. It is one flat block, `fdu`, in IHP SG13G2 at 120 MHz, with nine SRAMs, and since release 1.3
-it is also signed off as a 133 MHz speed grade (mode `func133`, `core_clk` at 7.5 ns).
-The specification is [doc/plan.rst](doc/plan.rst) with [doc/interface.rst](doc/interface.rst).
+each beam's fringe rotation. It is one flat block, `fdu`, in IHP SG13G2 at 120 MHz, with nine SRAMs,
+and it is also signed off as a 133 MHz speed grade (mode `func133`, `core_clk` at 7.5 ns). The
+specification is [doc/plan.rst](doc/plan.rst) with [doc/interface.rst](doc/interface.rst).
 
-Release 1.3 is commit 6a35088. Both revisions pass sign-off under `--release` from a clean clone
-(run 027). One target is missed: a single repair buffer lies 161.9 um from the nearest spare island,
-against about 150 um, so `make check-spares`, and with it `make release`, fails (see Release 1.3).
-Since the release, the flow (commit 77caa21) puts a placement blockage over the rows that no spare
-island reaches. In a working build both revisions then pass sign-off with every cell within
-143.1 um of an island and `func133` at +0.085 ns (run 029); no release has been made from it.
-The release figures in this README come from runs 024 to 028, made from commits 49f3520 to
-6a35088, whose layouts are the same; those of the fix come from run 029.
+Release 1.4 is commit 9758115. It mends five design faults (a status reply held back under a slow
+receiver, FIFO pointers and the weight macros' pins disturbed between clock edges by a reset, and
+in the ECO revision a weight word that missed the frame after a stall) and reports clock insertion
+and skew at the slow corner's own parasitics. The base passes sign-off under `--release` from a
+clean clone (run 031), with every own check, hand-off check, self-test and trial passing. The ECO revision, made again on that base in the working build (run 030), passed every sign-off check under `--release` but `record`, whose figures moved with the new layout; they are recorded (commit c5657af), and its sign-off is being run again.
+The kit's extra DRC rules have not run on these layouts. The figures in this README come from runs
+030 and 031, made from commits 045f9e0 to 9758115, whose base layouts are the same.
 
-![Placed fdu with its spare islands](runs/027-release.png)
+![Placed fdu with its spare islands](runs/030-layout.png)
 
 The picture shows the placed cells of the base by unit, the nine SRAMs by name and the 99 spare
 islands as black squares (each drawn at least 50 um wide). Cells that synthesis left without a unit
 name take the unit of most of the named cells on their nets. It is drawn by `make release-picture`
-(`flow/release_picture.py` and `flow/release_render.py`) from the base's final database of the
-release run, run 027.
+(`flow/release_picture.py` and `flow/release_render.py`) from the base's final database of run 030.
 
-## Release 1.3
+## Release 1.4
 
-Release 1.3 adds a 133 MHz speed grade: both revisions are signed off in a second functional mode,
-`func133`, with `core_clk` at 7.5 ns, beside `func` at 8.333 ns for the 120 MHz part and `shift`
-for scan. Release 1.3 is commit 6a35088, which run 027 built from a clean clone with
-`make release`:
+Release 1.4 mends five design faults and measures clock insertion and skew at the corners that
+they are reported at. The base was laid out again from its changed RTL, and the ECO revision made
+again as a metal-only change on the new base.
+
+- **Status replies under a slow receiver.** A reply now starts at a packet boundary ahead of a
+  queued beam header, without waiting for FIFO room, so it follows the packet that is open when the
+  request is decoded (`reply_start` in `rtl/fdu_out_fifo.sv`). Only with no packet open and none
+  queued does it wait for room. The run `reply_order` checks where each reply lands.
+- **Resets between clock edges.** Each domain's FIFO pointers are cleared asynchronously by their
+  own reset only, and on a clock edge of their own by the other domain's reset, brought across by
+  `output_down` and `core_running`. Words that the read side holds in its read stages when it sees a
+  core reset are dropped. The weight macros' pins change only at clock edges: every register that
+  drives them resets on a clock edge, and their enables are gated by `core_reset_n`. The FIFO's write
+  side is built in the same way. `make reset-crossings` traces each reset on a synthesized netlist
+  and fails on any path from a register that it clears asynchronously to a register or macro input
+  that it does not clear, unless `signoff/reset_crossings.toml` lists the path with its reason.
+- **ECO: a word written before a frame.** A word for the early-read element 0 of a group is written
+  in the group's first cycle like any other, and pair 0 reads the same address again in that cycle,
+  so the group uses the new word. The run `stall_weights` checks the frame after a stall.
+- **Clock figures at the corner.** `make check-clocks` times each corner on that corner's own
+  parasitics, extracted and scaled as the hand-off's, in every mode.
+
+Run 031 built the base from a clean clone with `make release`, restarted from its stamps at
+commits 09e24b5, 862586c and 045f9e0 (later commits change no input of the base). Its first
+sign-off failed only the `record` check, on `excepted_endpoints` (4,032 against 4,050 on record),
+since the two pointer-reset synchronizers and their paths from the reset pins are gone. The
+figures were recorded (`scripts/record_figures.py`, commit 168e8e5), and sign-off run again on the
+same build under `--release`:
 
     SIGNOFF PASS fdu: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
-    SIGNOFF PASS fdu_eco: 30 passed; not applicable: lock, rebuilt, levels, faults
 
-Both reports carry `"release": true`, and every figure in them but the RTL simulation's run time
-equals that of the working build's runs 024 and 025. The clone's final databases, GDS files and all
-19 hand-off views of each revision have the same bytes as the working build's (`make compare-views`,
-PASS). Every own check, hand-off check, self-test and trial passed in the clone but one:
+The ECO revision was made again on that base in the working build (run 030), whose base database has the same bytes. Its sign-off under `--release` passed every check but `record`, on `excepted_endpoints` (4,030 against 4,050), for the same reason:
 
-- **`make check-spares` fails in both revisions.** `wire21194`, an `sg13g2_buf_8` that the
-  detailed placement stage's `repair_design` adds, was legalized into the 40 um channel between
-  `u_wt_ram2` and `u_wt_ram3`, 161.9 um from the nearest island (island 91), against the reach of
-  150 um. Every other cell is within reach. It is one of six buffers on the scan-out net of chain
-  6, which runs about 1.9 mm from the chain's last flop, a spare flop in the south-east island, to
-  `scan_out[6]` at the west end of the south edge. The plan had named these channels as out of
-  reach; this is the first release with a cell that deep in one. All 16 scan ports sit in the gap
-  between `u_ct_bank3` and `u_wt_ram2`, so the eastern chains' scan nets run along the south macro
-  row. The fix that the cause points to, a hard placement blockage over the far part of each such
-  channel, changes the base's placement and needs a new base, ECO revision and release; it is not
-  in release 1.3. `make release` therefore ended with exit status 2, for this check alone (run 027). The
-  flow has the blockage since (commit 77caa21, run 029), but no release has been made with it.
+    SIGNOFF FAIL fdu_eco (not signed off): 30 passed; failed: record; not applicable: rebuilt, levels, faults
 
-Run 028 ran the kit's extra DRC rules on both GDS files: `PASS drc`, 0 markers on 862 rules in
-each. Later commits add records and documents, and the spare-reach blockage of run 029 (commit
-77caa21), which changes the layouts and has not been released.
+Its figures were recorded in the same way (commit c5657af), and its sign-off is being run again on the same build.
 
-The RTL is still frozen at commit 508451b: the 20 worst paths are SRAM reads with at most one gate
-after the SRAM, so no RTL change was called for, and the testbench and its cases are as in release
-1.2. What changed is the flow and the constraints:
+Sign-off slack, 5% derate and the specified uncertainty (ns). Release 1.3's figures are from run
+027:
 
-- The limits gain `func133` (commit 6717853), with its SDC, both revisions' sign-off configurations
-  with `func` first, and every exception read again at 7.5 ns: the crossing bound is now 7.0 ns,
-  below the shortest functional period, and the reset bound of 6.0 ns still fits one cycle (the
-  plan's Timing section).
-- Release 1.2 timed in `func133` missed by 0.465 ns in sign-off on 375 endpoints, every one an SRAM
-  read path, with the SRAMs clocked up to 0.47 ns after their capture registers (run 019,
-  `runs/019-worst-paths.txt`). The flow now optimizes at 7.5 ns and uses the skew that the
-  limits leave (`flow/clock_skew.tcl`): capture registers off branch nets, each read SRAM on its own
-  clock buffer from an earlier net, and stages ahead of capture leaves within a skew budget
-  (runs 020 to 022). The clock ECO stage puts the capture-leaf stages again on the routed
-  database (`flow/clock_skew_routed.tcl`, run 024), where the placement estimate had stopped them
-  short, and repairs setup on the routed wires.
-- A 6.0 ns bound in the flow on the weight SRAMs' enables and addresses keeps room for the
-  metal-only change (review finding R13-1); the ECO's paths through the spares into those pins have
-  +0.712 ns at 7.5 ns (run 023).
-- The final stage fails on a net that extraction reads as partly unrouted, and moves a spare's tie
-  input to another tie cell before routing both nets again.
-- The hand-off views gain each revision's `func133` SDC and models at slow, typical and fast (19
-  views a revision), with their checks, self-tests and the trial top in both functional modes.
-- The review findings R13-1 to R13-6, and two faults that the runs found, are in
-  [doc/design_review.rst](doc/design_review.rst).
-
-Sign-off slack, 5% derate and the specified uncertainty (ns). Release 1.2's figures are from run 019,
-which timed its routed base in `func133` as well:
-
-| Check | Mode | Corner | Release 1.2 base | Release 1.3 base | Release 1.3 ECO |
+| Check | Mode | Corner | Release 1.3 base | Release 1.4 base | Release 1.4 ECO |
 |---|---|---|---|---|---|
-| setup | `func` | slow | +0.368 | +0.891 | +0.891 |
-| setup | `func` | typical | +2.370 | +2.517 | +2.517 |
-| setup | `func` | fast | +2.805 | +2.912 | +2.912 |
-| setup | `func133` | slow | **-0.465** | **+0.058** | **+0.058** |
-| setup | `func133` | typical | +1.537 | +1.684 | +1.684 |
-| setup | `func133` | fast | +1.972 | +2.079 | +2.079 |
-| setup | `shift` | slow | +2.878 | +2.706 | +2.706 |
-| setup | `shift` | typical | +4.031 | +3.995 | +3.995 |
-| setup | `shift` | fast | +4.657 | +4.747 | +4.747 |
-| hold | `func`, `func133` | slow | +0.251 | +0.220 | +0.185 |
-| hold | `func`, `func133` | typical | +0.152 | +0.113 | +0.113 |
-| hold | `func`, `func133` | fast | +0.056 | +0.026 | **+0.0006** |
-| hold | `shift` | slow | +0.251 | +0.220 | +0.220 |
-| hold | `shift` | typical | +0.152 | +0.113 | +0.113 |
-| hold | `shift` | fast | +0.060 | +0.026 | +0.026 |
+| setup | `func` | slow | +0.891 | +0.969 | +0.969 |
+| setup | `func` | typical | +2.517 | +2.392 | +2.392 |
+| setup | `func` | fast | +2.912 | +2.856 | +2.856 |
+| setup | `func133` | slow | +0.058 | +0.136 | +0.136 |
+| setup | `func133` | typical | +1.684 | +1.559 | +1.559 |
+| setup | `func133` | fast | +2.079 | +2.023 | +2.023 |
+| setup | `shift` | slow | +2.706 | +1.619 | +1.619 |
+| setup | `shift` | typical | +3.995 | +3.383 | +3.383 |
+| setup | `shift` | fast | +4.747 | +4.372 | +4.372 |
+| hold | every mode | slow | +0.220 | +0.207 | +0.207 |
+| hold | every mode | typical | +0.113 | +0.114 | +0.114 |
+| hold | every mode | fast | +0.026 | +0.022 | +0.022 |
 
-The hold slack includes the specified 50 ps of hold uncertainty. The ECO revision's hold at fast,
-+0.0006 ns, is on a path from `u_out_fifo.reply_active` through two spare gates into the FIFO SRAM's
-write data; the ECO script does not time hold, and only sign-off holds that margin.
+The hold slack includes the specified 50 ps of hold uncertainty. In `shift` the worst setup path now
+runs from `core_rst_n`, which the test mode passes straight to the registers, into the synchronous
+reset of `u_advance.weight_stage_valid`.
 
-Power on the sustained workload at 120 MHz, typical, `func` (sign-off `power`, mW). The 36
-capture-leaf stages of run 024 add 0.17 mW to the clock:
+`make check-clocks` on the base, at each corner's own parasitics (`build/handoff/base/fdu_<corner>.spef`),
+the same in every mode:
 
-| Class | Release 1.2 base | Release 1.2 ECO | Release 1.3 base | Release 1.3 ECO |
-|---|---|---|---|---|
-| Clock | 12.47 | 12.48 | 13.15 | 13.15 |
-| Sequential | 19.65 | 19.65 | 19.66 | 19.67 |
-| Combinational | 13.54 | 13.55 | 13.52 | 13.52 |
-| Macro | 7.70 | 7.70 | 7.70 | 7.70 |
-| Total | 53.36 | 53.37 | 54.03 | 54.04 |
-
-The goal is at most 57.0 mW. The 133 MHz grade is not judged for power; it draws more in proportion
-to its clock.
-
-The ECO revision is again a metal-only change on the new base: 35 spares, no cell added, moved,
-resized or removed, 107 nets rerouted (sign-off `frozen` with `base_layers` and no exception), its
-equivalence with the ECO RTL proved, and the same nine masks differ from the base: Metal1 to
-Metal5 and Via1 to Via4 (`make eco-xor`, PASS, no base layer).
-
-To rebuild a release, clone the repository, check out its commit and run `make release`: release
-1.3 is commit 6a35088, release 1.2 commit aabf45d, release 1.1 commit 7f94f64 and release 1.0
-commit f3f1dc7. Each release's figures are in its run records, and the view checksums of releases
-1.2, 1.1 and 1.0 in the README at commits 6a35088 (1.2) and c84d734 (1.1 and 1.0).
-
-The runs of release 1.3 are 019 to 028 (run table in [runs/index.rst](runs/index.rst)): run 019
-timed release 1.2, runs 020 to 022 built three bases at 7.5 ns (the last missed by 0.022 ns, in
-`runs/022-worst-paths.txt`), run 023 was the ECO on run 022's base, runs 024 and 025 the final base
-and ECO revision in the working build (the 20 worst paths in `runs/024-worst-paths.txt`), run 026
-their hand-off views, run 027 the release and run 028 the extra DRC rules, and run 029 the spare-reach
-blockages after the release. `.ci/run` passed on fresh clones with an empty HOME of commits 048d3e3
-(638 s) and 8f33b00 (705 s), the latter with the blockages in the flow.
-
-## Release 1.2
-
-Release 1.2 cuts the power on the sustained workload from 63.76 to 53.36 mW in the base and from
-63.77 to 53.37 mW in the ECO revision, under the goal of 57.0 mW, with every other target held. Release
-1.2 is commit aabf45d, which run 017 built from a clean clone with `make release`:
-`SIGNOFF PASS fdu: 29 passed` and `SIGNOFF PASS fdu_eco: 30 passed`, both under `--release`, with
-every own check, hand-off check, self-test and trial passing, and the same layouts as the working
-build of runs 015 and 016. Run 018 ran the kit's extra DRC rules on those two GDS files: 0 markers
-on 862 rules in each. Later commits add records and documents only. The
-RTL is still frozen at commit 508451b, and the testbench and its cases are as in release 1.1. The
-only change to the design is the size of the clock tree's buffers:
-
-- After the tree is built, its 374 dummy loads are removed, every leaf buffer starts at
-  `sg13g2_buf_4` and steps up only where its registers would come later than the clock's latest
-  register, and the branch buffers above the leaves step down to `sg13g2_buf_8` and then to
-  `sg13g2_buf_4` where every register and macro below keeps that limit. Of 1,184 leaf buffers,
-  1,148 are now `sg13g2_buf_4`, where all but the spare flops' were `sg13g2_buf_16`
-  (`flow/clock_sizing.tcl`, the plan's Power section).
-- Insertion delay is unchanged and skew falls from 0.577 to 0.482 ns on `core_clk`, because the
-  branches above the lanes' clock gates, whose registers were the earliest, are the ones with
-  most room. The worst clock-pin slew at typical rises from 62 to 128 ps, under the limit of 150 ps.
-- The ECO revision is the same metal-only change on the new base: 36 spares and a spare diode, no
-  cell added, moved, resized or removed, and the same nine masks, Metal1 to Metal5 and Via1 to Via4.
-
-| Class, mW (sign-off `power`) | Release 1.1 base | Release 1.2 base | Release 1.2 ECO |
+| Clock | Corner | Insertion (ns) | Skew (ns) |
 |---|---|---|---|
-| Clock | 22.75 | 12.47 | 12.48 |
-| Sequential | 19.76 | 19.65 | 19.65 |
-| Combinational | 13.55 | 13.54 | 13.55 |
+| `core_clk` | slow | 2.323 | 0.564 |
+| `core_clk` | fast | 1.088 | 0.310 |
+| `out_clk` | slow | 0.653 | 0.034 |
+| `out_clk` | fast | 0.292 | 0.021 |
+
+Both targets are met at the slow corner, skew by 0.036 ns. On release 1.3's layout the check read
+0.536 ns of skew on nominal wires and 0.550 ns on the slow corner's parasitics.
+
+Power on the sustained workload at 120 MHz, typical, `func` (sign-off `power`, mW):
+
+| Class | Release 1.3 base | Release 1.4 base | Release 1.4 ECO |
+|---|---|---|---|
+| Clock | 13.15 | 13.18 | 13.18 |
+| Sequential | 19.66 | 19.71 | 19.71 |
+| Combinational | 13.52 | 13.51 | 13.52 |
 | Macro | 7.70 | 7.70 | 7.70 |
-| Internal | 45.75 | 37.18 | 37.18 |
-| Switching | 18.00 | 16.17 | 16.18 |
-| Leakage | 0.016 | 0.015 | 0.015 |
-| Total | 63.76 | 53.36 | 53.37 |
+| Total | 54.03 | 54.09 | 54.11 |
 
-`make power-breakdown` splits sign-off's power run by unit and class (run 014 for release 1.1,
-excerpt in `runs/014-power-breakdown.txt`). Clock gates on idle registers, gated spare flops and
-cell power recovery were weighed and left out, since the goal is met without them.
+The ECO revision is again a metal-only change on the new base: 49 spares and three spare diodes, no cell added, moved, resized or removed, 137 nets rerouted (sign-off `frozen` with `base_layers` and no exception, 0 changes), and its equivalence with the ECO RTL proved (6,055 registers and 2,068 macro inputs, with `scan_en` at 0).
 
-Release 1.1 is commit 7f94f64 (runs 010 to 013): the spare islands and the metal-only ECO. Release
-1.0 is commit f3f1dc7 (runs 008 and 009), whose ECO added 28 cells to the base's layers. To rebuild
-either, clone the repository, check out its commit and run `make release`. Their figures and
-checksums are in their own READMEs and run records.
+## Earlier releases
+
+Release 1.3 (commit 6a35088, runs 019 to 029) added the 133 MHz grade in `func133`, with useful skew
+on the SRAM read paths and the capture-leaf stages on the routed database. Its release run missed
+the spare reach on one cell (161.9 um), which the placement blockages of commit 77caa21 mended.
+Release 1.2 (commit aabf45d, runs 014 to 018) cut the power on the sustained workload from 63.76 to
+53.36 mW by sizing the clock tree's buffers. Release 1.1 (commit 7f94f64, runs 010 to 013) added the
+spare islands and the metal-only ECO, and release 1.0 (commit f3f1dc7, runs 008 and 009) was the
+first. To rebuild a release, clone the repository, check out its commit and run `make release`.
+Each release's figures are in its run records, and its view checksums in the README: release 1.3's
+at commit 862586c, release 1.2's at 6a35088, and those of releases 1.1 and 1.0 at c84d734.
 
 ## Targets and results
 
-The figures below come from run 027, release 1.3 from a clean clone of commit 6a35088, whose
-figures equal those of runs 024 (base) and 025 (ECO revision) in the working build. The extra DRC
-rules come from run 028. Slacks are the worst over the modes at the stated corner. The figures of
-earlier releases are in their run records: release 1.2 in runs 015 to 018, 1.1 in run 013 and 1.0
-in run 009.
+The base figures come from run 031, the release run of commit 9758115 from a clean clone, and the
+ECO revision's from run 030, the ECO revision made on the same base in the working build. Slacks are the worst over the modes at the stated corner, with 5%
+derate and the specified uncertainty. The figures of earlier releases are in their run records.
 
 | Target | Limit | Base | ECO | Source |
 |---|---|---|---|---|
-| Power on the sustained workload, typical, `func` | <= 57.0 mW | 54.03 mW | 54.04 mW | sign-off `power`, `goals` |
-| Setup slack, `core_clk` 8.333 ns (`func`), 250 ps uncertainty, 5% OCV | >= 0 | +0.891 ns (slow) | +0.891 ns (slow) | sign-off `slack` |
-| Setup slack, `core_clk` 7.5 ns (`func133`), 250 ps uncertainty, 5% OCV | >= 0 | +0.058 ns (slow) | +0.058 ns (slow) | sign-off `slack` |
-| Setup slack, `out_clk` 10 ns, 300 ps uncertainty; `shift` at 20 ns | >= 0 | met; `shift` +2.706 ns (slow) | met; +2.706 ns | sign-off `slack` |
-| Hold slack, slow and fast, every mode | >= 0 | +0.220, +0.026 ns | +0.185, +0.0006 ns | sign-off `slack` |
-| Insertion delay, each clock | <= 2.7 ns | 2.298 ns `core_clk`, 0.657 ns `out_clk` (slow) | 2.298 ns, 0.653 ns | `make check-clocks` |
-| Clock skew, registers and macro pins | <= 0.6 ns | 0.539 ns `core_clk`, 0.048 ns `out_clk` (slow) | 0.539 ns, 0.049 ns | `make check-clocks` |
-| Clock-pin slew at typical | <= 150 ps | 132 ps | 132 ps | sign-off `clocks` |
+| Power on the sustained workload, typical, `func` | <= 57.0 mW | 54.09 mW | 54.11 mW | sign-off `power`, `goals` |
+| Setup slack, `core_clk` 8.333 ns (`func`), 250 ps uncertainty | >= 0 | +0.969 ns (slow) | +0.969 ns (slow) | sign-off `slack` |
+| Setup slack, `core_clk` 7.5 ns (`func133`), 250 ps uncertainty | >= 0 | +0.136 ns (slow) | +0.136 ns (slow) | sign-off `slack` |
+| Setup slack, `out_clk` 10 ns, 300 ps uncertainty; `shift` at 20 ns | >= 0 | met; `shift` +1.619 ns (slow) | met; +1.619 ns | sign-off `slack` |
+| Hold slack, slow and fast, every mode | >= 0 | +0.207, +0.022 ns | +0.207, +0.022 ns | sign-off `slack` |
+| Insertion delay, each clock, at the slow corner's parasitics | <= 2.7 ns | 2.323 ns `core_clk`, 0.653 ns `out_clk` | 2.323 ns, 0.654 ns | `make check-clocks` |
+| Clock skew, registers and SRAM clock pins, at the slow corner's parasitics | <= 0.6 ns | 0.564 ns `core_clk`, 0.034 ns `out_clk` | 0.564 ns, 0.035 ns | `make check-clocks` |
+| Clock-pin slew at typical | <= 150 ps | 111 ps | 111 ps | sign-off `clocks` |
 | Port budgets (3.75, 4.2, 4.5, 4.0 ns, the same in `func` and `func133`) | met | met | met | sign-off `sdc`, `slack`, `clocks` |
-| Static IR drop, each rail | <= 3% | 0.076% (block alone, fed at every TopMetal1 strap) | 0.076% | sign-off `ir` |
+| Static IR drop, each rail | <= 3% | 0.075% (block alone, fed at every TopMetal1 strap) | 0.075% | sign-off `ir` |
 | Utilization, 1.6:1 outline | 53% | 52.3% | 52.3% | sign-off `placement` |
 | Die area, the outline fixed at RTL freeze | <= 3,795,800 um2 | 2,455.20 x 1,546.02 um = 3,795,788 um2 | same | sign-off `goals` |
-| Cells (the specification's ceiling) | <= 64,000 | 41,776 logic cells synthesized, 59,167 placed, 2,376 of them spares | 59,167 placed | sign-off `size`, `placement` |
-| Spare islands | every cell within about 150 um | **missed:** 99 islands, 2.9% of the cell area, one cell 161.9 um from an island (143.1 um in run 029, after the release) | 35 spares used; the same cell | `make check-spares` (FAIL) |
-| ECO: cells added, moved, resized or removed | 0 (metal only) | | 0, 0, 0, 0; 107 nets rerouted | sign-off `frozen` |
-| ECO: mask layers that differ from the base | metal and via only | | Metal1 to Metal5, Via1 to Via4 | `make eco-xor` |
+| Cells (the specification's ceiling) | <= 64,000 | 41,788 logic cells synthesized, 59,118 placed, 2,377 of them spares | 59,118 placed | sign-off `size`, `placement` |
+| Spare islands | every cell within about 150 um | 99 islands, 2.9% of the cell area, farthest cell 142.7 um | 49 spares and three diodes used | `make check-spares` |
+| ECO: cells added, moved, resized or removed | 0 (metal only) | | 0, 0, 0, 0; 137 nets rerouted | sign-off `frozen` |
+| ECO: mask layers that differ from the base | metal and via only | | not yet run on this layout | `make eco-xor` |
 | ECO: equivalence with the ECO RTL | proved | | proved | sign-off `equiv` |
 | Frame cycles, sustained workload | <= 4,096 | 4,096 | 4,096 | bench `workload` |
 | Routing layers | Metal1 to Metal5, supply on TopMetal1 | met | met | sign-off `routing`, `grid` |
 | DRC, the kit's main rules, and LVS | clean | 0 markers, 12 of 12 | 0 markers, 12 of 12 | sign-off `drc`, `lvs` |
-| DRC, the kit's extra rules | clean | 0 markers on 862 rules (run 028) | 0 markers on 862 rules (run 028) | `make drc-extra` |
+| DRC, the kit's extra rules | clean | not run on this layout | not run | `make drc-extra` |
 | Coverage | 90% lines and branches | 99.1%, 98.7% | 99.1%, 98.7% | sign-off `coverage` |
-| Scan shift, 8 chains | every chain returns its pattern | 8 of 8, 6,157 flops (99 spares) | 8 of 8, 6,157 flops | `make scan-sim` |
-| Four-state check on the netlist, from unknown through reset | controls known, data known while valid | pass | pass | `make xcheck` |
+| Scan shift, 8 chains | every chain returns its pattern | 8 of 8, 6,153 flops | not yet run on this layout | `make scan-sim` |
+| Four-state check on the netlist, from unknown through reset | controls known, data known while valid | pass | not yet run on this layout | `make xcheck` |
+| Reset crossings, each reset alone | every path removed or listed with its reason | 888 paths listed (generic netlist of the RTL) | 888 listed | `make reset-crossings` |
 
 ## Hand-off views
 
@@ -274,77 +210,64 @@ are in the README at commit 6a35088, and those of releases 1.1 and 1.0 at commit
 
 ## Status
 
-Closed: the specification, the reference model, the RTL (frozen at commit 508451b), the
-self-checking testbench with twelve runs, the constraints for `func`, `func133` and `shift`, the
-flow to GDS with scan, spare islands, clock trees, useful skew on the SRAM read paths, routing and a
-scripted clock ECO, the ECO revision as a metal-only change on the spares (its RTL and testbench
-patches in `eco/`, its own reference trace and its script on the frozen base database), release
-1.0 (runs 008 and 009), release 1.1 (runs 010 to 013: the spare islands, the metal-only ECO, the
-layer XOR, the kit's extra DRC rules, `make release` from a clean clone with its hand-off views and
-their comparison with a second build), release 1.2 (runs 014 to 018: the power breakdown, the clock
-buffer sizing, both revisions under the power goal of 57.0 mW), and release 1.3 (runs 019 to 028:
-the 133 MHz grade in `func133` for both revisions, with every other target held but the spare
-reach of one cell, below).
+Closed: the specification, the reference model, the RTL (changed for release 1.4 at commits f6982a7
+and 6e4d71b, with the first release's port trace on the sustained workload still repeated cycle for
+cycle), the self-checking testbench with twelve runs, two of them with a second case, the
+constraints for `func`, `func133` and `shift`, the flow to GDS with scan, spare islands, clock
+trees, useful skew on the SRAM read paths, routing and a scripted clock ECO, the ECO revision as a
+metal-only change on the spares, the reset crossing check, and releases 1.0 to 1.3.
 
 Open and known:
 
-- **Missed in release 1.3, fixed in the flow, not released:** one cell, the repair buffer `wire21194` in the 40 um channel between
-  `u_wt_ram2` and `u_wt_ram3`, lies 161.9 um from the nearest spare island, against the reach of
-  about 150 um, so `make check-spares` fails in both revisions and `make release` ends with exit
-  status 2 (run 027). Every other cell is within reach. The buffer is on chain 6's scan-out net,
-  about 1.9 mm long, since every scan port sits at the west end of the south edge. Since commit 77caa21 the
-  spares stage puts a hard placement blockage over every row segment out of an island's reach (the
-  far ends of the channels between the weight macros of one row, 0.15% of the rows). In a working
-  build both revisions then pass sign-off and `check-spares` (farthest cell 143.1 um), `func133`
-  setup is +0.085 ns and the ECO revision's hold at fast +0.021 ns (run 029). `scan-sim` and `xcheck`
-  passed on the base's netlist. `make release` from a clean clone, the hand-off views, those two
-  checks on the ECO revision and the kit's extra DRC rules have not run on those layouts.
-- The ECO revision's hold at fast is +0.0006 ns in release 1.3 (+0.021 ns in run 029) beyond the
-  50 ps of hold uncertainty, on a path through two spares into the FIFO SRAM's write data (run 025). The ECO script does not time hold,
-  so a later metal-only change near the FIFO could break it; only sign-off's `slack` check holds it.
-- The `func133` grade has +0.058 ns of setup slack at slow in sign-off. Every path under +0.3 ns is
-  an SRAM read, bound by the SRAMs' access time (6.73 to 6.77 ns at slow with derate); the clock
-  tree has 0.061 ns left under the skew limit of 0.6 ns (0.539 ns used, `make check-clocks`).
-- The clock ECO stage routes a partly extracted spare tie net three times to the same wires before
-  the final stage moves that spare input and routes it whole. It costs about 10 minutes a build.
-- The tree stage judges the skew steps on placement parasitics, which read the clock nets near the
-  corner-turn banks about 0.3 ns late; the routed steps in the clock ECO stage make up for it.
-  Routed skew is judged by `make check-clocks` after the flow.
-- The two revisions' resolved SDC files differ in one `out_clk` reference pin, since the ECO's
-  routing moved `out_clk`'s mean arrival by 4 ps (run 026). Their port delays are otherwise the same.
+- **The ECO revision's sign-off is being run again** after the record of its figures; its first run under `--release` failed `record` alone (run 030). Its hand-off views and own checks come from the working build's `make REVISION=eco signoff-revision`.
+- The kit's extra DRC rules (`make drc-extra`, about 2 h 50 min a revision) have not run on release
+  1.4's layouts.
+- Release 1.4's `func133` setup slack is +0.136 ns at slow in the base. Every path under it is an
+  SRAM read bound by the SRAMs' access time, and `core_clk` skew at the slow corner's parasitics is
+  0.564 ns, 0.036 ns under the limit of 0.6 ns.
+- The reset crossing check reads a generic Yosys netlist of the RTL, not the flow's mapped
+  netlist, and assumes that both clocks run through either reset. It traces paths to the first
+  register. What a register that resets on a clock edge does after it has taken a wrong value at
+  the reset's first edge is argued in the listed reasons, not traced.
+- The gate of the weight macros' enables is timed as an ordinary path from the core reset
+  synchronizer's second stage. The order in which the asynchronous clear and that gate reach the
+  macros is not timed, and a weight word that is being written as the core reset arrives can be left
+  undefined, as the interface states.
+- `make bench-check-fault`, `make eco-bench-check-fault` and `make reset-crossings-fault` read the RTL
+  of commits 60e2755 and 508451b from the history, so they need a clone with that history.
+- The `+then` runs stop at a failure of their first case, so that failure hides the second case.
+  `reply_order` judges a reply's place from the beam port, where it cannot tell two packets apart
+  within 272 words, and `stall_weights` relies on where the lanes stall, which the ports do not show.
+- The clock ECO stage sets the routed skew steps on nominal parasitics; at the slow corner's
+  parasitics the skew is wider than on those. The flow's own timing reports (`make routed-timing`)
+  read the nominal parasitics at both corners; sign-off and `make check-clocks` read each corner's.
+- The clock ECO stage takes about 37 to 40 minutes, most of it routing a partly extracted spare tie
+  net again before the final stage moves its inputs. In this base the final stage added a sixth tie
+  cell to island 21 for them.
 - In a clean clone, sign-off's `lock` check is not applicable, since the specification's own copy
   of the limits is not beside a clone; it passes when run alone in the project's checkout.
-- The builds whose views were compared (runs 013, 017 and 027) ran on one machine with one set of
-  tools. A build on another machine has not been compared.
+- The builds whose views were compared ran on one machine with one set of tools.
 - The static drop is the block's own, with ideal supplies at its TopMetal1 straps. The chip's grid
   drop adds to it.
-- The timing models carry no on-chip variation. At the slow corner the block under its 5% derate
-  has up to 194 ps less slack at its ports than the model shows in `func` and `func133`, and 377 ps
-  at `core_rst_n` in `shift`, and the models' ideal edges leave out part of the specified drive
-  (run 027, `make handoff-check`). The integration notes say how to hold that margin.
+- The timing models carry no on-chip variation, and the models' ideal edges leave out part of the
+  specified drive. The integration notes say how to hold that margin.
 - Sign-off does not check density and does not look inside the kit's SRAM macros.
 - The hand-off check measures the LEF's antenna figures again from the final DEF, which is written
-  from the same database, so it is a second reading of the same data rather than an independent
-  source. No chip-level route has used the figures yet.
-- The 40 um channels between the weight macros of one row hold no spare island, and their far ends
-  are up to about 200 um from one; the cell above is the first placed that deep in one.
-- The 99 spare flops stay on the running clock and take 0.54 mW (runs 014 and 027). Gating them
-  was weighed and left out.
-- The worst clock-pin slew at typical is 132 ps against the limit of 150 ps. The clock ECO on the
-  routed base moves distant sinks onto leaves and adds capture-leaf stages without checking the
-  slew, so sign-off's `clocks` check is what holds that margin.
-- 1,844 flops are clocked while their output changes in under 1% of their cycles (3.9 mW, runs 014
-  and 027, most in the input parser's configuration and status registers), and the SRAMs' address and
-  write-data inputs toggle while the macros are idle. Neither was changed, since the RTL is frozen
-  and the goal is met.
+  from the same database, so it is a second reading of the same data.
+- The 99 spare flops stay on the running clock. Gating them was weighed and left out.
+- The clock ECO on the routed base moves distant sinks onto leaves and adds capture stages without
+  checking the slew, so sign-off's `clocks` check is what holds the clock-pin slew margin.
+- About 1,800 flops are clocked while their output changes in under 1% of their cycles, and the
+  SRAMs' address and write-data inputs toggle while the macros are idle. Neither was changed, since
+  the goal is met.
 - The RTL's assertions are not disabled during reset.
-- The testbench's known weaknesses, and the mutants that survive, are listed for both revisions
-  in the plan's Verification section.
+- The testbench's known weaknesses, and the mutants that survive, are listed for both revisions in
+  the plan's Verification section.
 - [signoff/pending](signoff/pending) is empty.
 
 The first release of the RTL, whose port trace on the sustained workload every later base RTL must
-repeat, is commit 63344ca. The base RTL has not changed since. The ECO's reference trace comes from
-the ECO RTL as first landed.
+repeat, is commit 63344ca. The ECO's reference trace comes from the ECO RTL as first landed, and the
+ECO RTL of release 1.4 repeats it.
 
 ## Tools
 
@@ -359,10 +282,12 @@ in `$PDK_ROOT`. Only `SIGNOFF PASS` from `signoff run signoff/fdu.toml` (base) a
     .ci/run
 
 It runs `make ci`: the reference model's own test, sign-off's lock, design, bench, coverage and
-mutant checks, the first release's trace check with its checks on an altered trace, the four-state
-check with its fault, the DRC marker count's self-test, the reset crossing check of both revisions with its fault, the same function and trace checks for the ECO revision with the faults of
-its testbench's own checks, and the flow through placement with the floorplan check and
-`signoff run --early` on the placed database.
+mutant checks, the first release's trace check with its checks on an altered trace, the reply
+placement check on the RTL of commit 60e2755 (which must fail), the four-state check with its fault,
+the DRC marker count's self-test, the reset crossing check of both revisions with its fault, the
+same function and trace checks for the ECO revision with the faults of its testbench's own checks,
+and the flow through placement with the floorplan check and `signoff run --early` on the placed
+database.
 
 ## Building
 
@@ -377,12 +302,14 @@ its testbench's own checks, and the flow through placement with the floorplan ch
 | `make handoff-trial` | the LEF and the slow model of `func` and of `func133` in a trial top, with the block as a macro; `make handoff-trial-fault` shows it failing on a model with plain supply pins |
 | `make spares` | the base's spare islands, placed after global placement, and placement blockages over the rows that no island reaches |
 | `make check-spares` | checks each island's mix, ties, `dont_touch`, spare flops (register-tree leaf, core reset, scan chain) and reach; `make check-spares-selftest` shows it failing on damaged copies |
+| `make check-clocks` | insertion and skew of each clock over registers and SRAM clock pins, in every mode at slow and fast, on the hand-off's parasitics of that corner; `make check-clocks-selftest` shows it failing at a 0.01 ns skew limit |
 | `make power-breakdown` | sign-off's power run of the revision by unit and class, with clock buffers, idle flops, SRAM enables and drive strengths, in `reports/power_breakdown.txt`; `make power-breakdown-selftest` shows it failing on a power table that lost a row |
 | `make release-picture` | the placed cells by unit, the SRAMs and the spare islands, in `build/flow/reports/release.png` |
 | `make REVISION=eco gds` | the ECO revision: its RTL copy, its synthesis for the equivalence proof, and the metal-only ECO stage on the base's routed database, in `build/eco` |
 | `make eco-xor` | XOR of the ECO's GDS against the base's, layer by layer; fails where a layer other than metal or via differs; `make eco-xor-selftest` shows it failing on a moved cell |
 | `make compare-views VIEWS_B=DIR` | compares the hand-off views of two builds by checksum; `make compare-views-selftest` shows it failing on an altered copy |
 | `make eco-bench` | every bench run of the ECO revision |
+| `make bench-check-fault`, `make eco-bench-check-fault` | the new runs' checks on the RTL of commit 60e2755, where they must fail |
 | `make reset-crossings` | traces each reset on a generic netlist of each revision, from the registers that it clears asynchronously to every register, clock gate and SRAM input that it does not clear, and fails on a path that `signoff/reset_crossings.toml` does not list with its reason, or on a listed pattern that matches nothing; `make reset-crossings-fault` shows it failing on the RTL of release 1.3 |
 | `make signoff` | both revisions from a clean checkout to GDS, each sign-off run, the project's own checks and the hand-off views with their checks (1 h 35 min in run 007) |
 | `make release` | the same with sign-off's release bars (2 h 43 min in run 027, beside two runs of `make drc-extra`) |
