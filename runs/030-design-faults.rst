@@ -102,3 +102,25 @@ global routing 604 s, detailed routing 995 s, clock ECO 2,204 s, final 342 s.
 
 The sign-off figures of this layout come from the release run (run 031), which builds the same
 commits from a clean clone.
+
+ECO revision
+------------
+
+The ECO was made on the final base with 49 spares and three spare diodes for antennas, and 137
+nets routed again. Its first sign-off under ``--release`` failed ``func133`` setup by 0.387 ns at
+``A_MEN`` of ``u_wt_ram1``: the ORs of the rewrite read stood about 200 um from the pin, chosen near
+their sources, so the macro's hold cell drove a long wire (1.15 ns) and a spare ``nor2`` another
+(0.68 ns). The script now takes the spares nearest the macro pins (commit 9758115). The second
+sign-off passed every check but ``record``:
+
+::
+
+   FAIL  record       15 of 16 items passed
+           fail excepted_endpoints: 4030, recorded as 4050 (within 0.02)
+   SIGNOFF FAIL fdu_eco (not signed off): 30 passed; failed: record; not applicable: rebuilt, levels, faults
+
+``frozen`` passed with 0 changes to ports, clock tree, placement, base layers, pins, pin order and
+outline, and ``equiv`` proved 6,055 registers and 2,068 macro inputs equal to the ECO RTL, with
+``scan_en`` at 0. Setup in ``func133`` at slow is +0.136 ns and hold at fast +0.022 ns, as in the
+base, and the power 54.11 mW. ``scripts/record_figures.py`` wrote the figures (commit c5657af), and
+sign-off was run again on the same build.
