@@ -11,7 +11,8 @@ Release 1.4 is commit 9758115. It mends five design faults (a status reply held 
 receiver, FIFO pointers and the weight macros' pins disturbed between clock edges by a reset, and
 in the ECO revision a weight word that missed the frame after a stall) and reports clock insertion
 and skew at the slow corner's own parasitics. The base passes sign-off under `--release` from a
-clean clone (run 031), with every own check, hand-off check, self-test and trial passing. The ECO revision, made again on that base in the working build (run 030), passed every sign-off check under `--release` but `record`, whose figures moved with the new layout; they are recorded (commit c5657af), and its sign-off is being run again.
+clean clone (run 031), with every own check, hand-off check, self-test and trial passing. The ECO revision, made again on that base in the working build (run 030), passes sign-off under
+`--release` once the figures that moved with the new layout were recorded (commit c5657af).
 The kit's extra DRC rules have not run on these layouts. The figures in this README come from runs
 030 and 031, made from commits 045f9e0 to 9758115, whose base layouts are the same.
 
@@ -59,7 +60,10 @@ The ECO revision was made again on that base in the working build (run 030), who
 
     SIGNOFF FAIL fdu_eco (not signed off): 30 passed; failed: record; not applicable: rebuilt, levels, faults
 
-Its figures were recorded in the same way (commit c5657af), and its sign-off is being run again on the same build.
+Its figures were recorded in the same way (commit c5657af), and sign-off ran again on the same build
+under `--release`:
+
+    SIGNOFF PASS fdu_eco: 31 passed; not applicable: rebuilt, levels, faults
 
 Sign-off slack, 5% derate and the specified uncertainty (ns). Release 1.3's figures are from run
 027:
@@ -141,17 +145,17 @@ derate and the specified uncertainty. The figures of earlier releases are in the
 | Utilization, 1.6:1 outline | 53% | 52.3% | 52.3% | sign-off `placement` |
 | Die area, the outline fixed at RTL freeze | <= 3,795,800 um2 | 2,455.20 x 1,546.02 um = 3,795,788 um2 | same | sign-off `goals` |
 | Cells (the specification's ceiling) | <= 64,000 | 41,788 logic cells synthesized, 59,118 placed, 2,377 of them spares | 59,118 placed | sign-off `size`, `placement` |
-| Spare islands | every cell within about 150 um | 99 islands, 2.9% of the cell area, farthest cell 142.7 um | 49 spares and three diodes used | `make check-spares` |
+| Spare islands | every cell within about 150 um | 99 islands, 2.9% of the cell area, farthest cell 142.7 um | 49 spares and three diodes used, farthest cell 142.7 um | `make check-spares` |
 | ECO: cells added, moved, resized or removed | 0 (metal only) | | 0, 0, 0, 0; 137 nets rerouted | sign-off `frozen` |
-| ECO: mask layers that differ from the base | metal and via only | | not yet run on this layout | `make eco-xor` |
+| ECO: mask layers that differ from the base | metal and via only | | running in the working build at this commit | `make eco-xor` |
 | ECO: equivalence with the ECO RTL | proved | | proved | sign-off `equiv` |
 | Frame cycles, sustained workload | <= 4,096 | 4,096 | 4,096 | bench `workload` |
 | Routing layers | Metal1 to Metal5, supply on TopMetal1 | met | met | sign-off `routing`, `grid` |
 | DRC, the kit's main rules, and LVS | clean | 0 markers, 12 of 12 | 0 markers, 12 of 12 | sign-off `drc`, `lvs` |
 | DRC, the kit's extra rules | clean | not run on this layout | not run | `make drc-extra` |
 | Coverage | 90% lines and branches | 99.1%, 98.7% | 99.1%, 98.7% | sign-off `coverage` |
-| Scan shift, 8 chains | every chain returns its pattern | 8 of 8, 6,153 flops | not yet run on this layout | `make scan-sim` |
-| Four-state check on the netlist, from unknown through reset | controls known, data known while valid | pass | not yet run on this layout | `make xcheck` |
+| Scan shift, 8 chains | every chain returns its pattern | 8 of 8, 6,153 flops | 8 of 8, 6,153 flops | `make scan-sim` |
+| Four-state check on the netlist, from unknown through reset | controls known, data known while valid | pass | pass | `make xcheck` |
 | Reset crossings, each reset alone | every path removed or listed with its reason | 888 paths listed (generic netlist of the RTL) | 888 listed | `make reset-crossings` |
 
 ## Hand-off views
@@ -219,7 +223,8 @@ metal-only change on the spares, the reset crossing check, and releases 1.0 to 1
 
 Open and known:
 
-- **The ECO revision's sign-off is being run again** after the record of its figures; its first run under `--release` failed `record` alone (run 030). Its hand-off views and own checks come from the working build's `make REVISION=eco signoff-revision`.
+- The ECO revision's hand-off views and `make eco-xor` on release 1.4's layouts ran in the working
+  build only; the release run (run 031) was stopped before its ECO part.
 - The kit's extra DRC rules (`make drc-extra`, about 2 h 50 min a revision) have not run on release
   1.4's layouts.
 - Release 1.4's `func133` setup slack is +0.136 ns at slow in the base. Every path under it is an
