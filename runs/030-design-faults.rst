@@ -124,3 +124,15 @@ outline, and ``equiv`` proved 6,055 registers and 2,068 macro inputs equal to th
 ``scan_en`` at 0. Setup in ``func133`` at slow is +0.136 ns and hold at fast +0.022 ns, as in the
 base, and the power 54.11 mW. ``scripts/record_figures.py`` wrote the figures (commit c5657af), and
 sign-off was run again on the same build.
+
+::
+
+   SIGNOFF PASS fdu_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+Own checks on the ECO revision in the working build: ``check-clocks`` PASS in every mode at slow and
+fast on ``build/handoff/eco/fdu_<corner>.spef`` (``core_clk`` 2.323 ns and 0.564 ns at slow,
+``out_clk`` 0.654 ns and 0.035 ns), with its self-test failing at 0.01 ns; ``check-spares`` PASS,
+farthest cell 142.7 um, 49 spares and three diodes in use, its self-test catching 3 of 3 damaged
+copies; ``scan-sim`` ``SCAN PASS: 8 chains, 6153 flops``; ``xcheck`` PASS with its fault caught;
+``power-breakdown`` 54.11 mW in 12 units. ``make eco-xor`` first stopped for want of the base's GDS
+in the working build, which ``make gds`` then wrote (the same sha256 as run 031's, ``2f0ac00f...``).
