@@ -136,3 +136,5 @@ farthest cell 142.7 um, 49 spares and three diodes in use, its self-test catchin
 copies; ``scan-sim`` ``SCAN PASS: 8 chains, 6153 flops``; ``xcheck`` PASS with its fault caught;
 ``power-breakdown`` 54.11 mW in 12 units. ``make eco-xor`` first stopped for want of the base's GDS
 in the working build, which ``make gds`` then wrote (the same sha256 as run 031's, ``2f0ac00f...``).
+``make eco-xor`` then passed: ``xor: 9 metal/via layers differ`` (Metal1 to Metal5, Via1 to Via4),
+``xor: 0 base layers differ``, ``xor: PASS, no base layer differs`` (471 s).

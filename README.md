@@ -147,7 +147,7 @@ derate and the specified uncertainty. The figures of earlier releases are in the
 | Cells (the specification's ceiling) | <= 64,000 | 41,788 logic cells synthesized, 59,118 placed, 2,377 of them spares | 59,118 placed | sign-off `size`, `placement` |
 | Spare islands | every cell within about 150 um | 99 islands, 2.9% of the cell area, farthest cell 142.7 um | 49 spares and three diodes used, farthest cell 142.7 um | `make check-spares` |
 | ECO: cells added, moved, resized or removed | 0 (metal only) | | 0, 0, 0, 0; 137 nets rerouted | sign-off `frozen` |
-| ECO: mask layers that differ from the base | metal and via only | | running in the working build at this commit | `make eco-xor` |
+| ECO: mask layers that differ from the base | metal and via only | | Metal1 to Metal5, Via1 to Via4; no base layer | `make eco-xor` |
 | ECO: equivalence with the ECO RTL | proved | | proved | sign-off `equiv` |
 | Frame cycles, sustained workload | <= 4,096 | 4,096 | 4,096 | bench `workload` |
 | Routing layers | Metal1 to Metal5, supply on TopMetal1 | met | met | sign-off `routing`, `grid` |
@@ -223,8 +223,9 @@ metal-only change on the spares, the reset crossing check, and releases 1.0 to 1
 
 Open and known:
 
-- The ECO revision's hand-off views and `make eco-xor` on release 1.4's layouts ran in the working
-  build only; the release run (run 031) was stopped before its ECO part.
+- The ECO revision's own checks, `make eco-xor` and its hand-off views on release 1.4's layouts ran
+  in the working build only; the release run (run 031) was stopped before its ECO part, so the ECO
+  revision has not been built from a clean clone.
 - The kit's extra DRC rules (`make drc-extra`, about 2 h 50 min a revision) have not run on release
   1.4's layouts.
 - Release 1.4's `func133` setup slack is +0.136 ns at slow in the base. Every path under it is an
