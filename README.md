@@ -219,7 +219,8 @@ and 6e4d71b, with the first release's port trace on the sustained workload still
 cycle), the self-checking testbench with twelve runs, two of them with a second case, the
 constraints for `func`, `func133` and `shift`, the flow to GDS with scan, spare islands, clock
 trees, useful skew on the SRAM read paths, routing and a scripted clock ECO, the ECO revision as a
-metal-only change on the spares, the reset crossing check, and releases 1.0 to 1.3.
+metal-only change on the spares, the reset crossing check, and releases 1.0 to 1.3. `.ci/run`
+passed on a fresh clone of commit 8e1abd0 with an empty HOME (19 minutes).
 
 Open and known:
 
