@@ -442,9 +442,10 @@ while the logic behind it is in reset: ``elem_ready`` is low while the core side
      - Clears the parser, the corner-turn frame state, the lanes, both rotators, the delay and fringe
        configuration, the counters and the core side of the FIFO. Weight memories keep their
        contents, apart from the word that is being written as the reset arrives, which can be left
-       undefined. Weight words accepted but not yet written are lost, at most the last two. After
-       release the parser discards every beat through the first ``elem_last`` and counts none of
-       them, so a packet cut by the reset is never decoded from its middle. A source that starts
+       undefined. Weight words accepted but not yet written, at most the last two, are never
+       written, so their addresses keep their old words. After release the parser discards every
+       beat through the first ``elem_last`` and counts none of them, so a packet cut by the reset
+       is never decoded from its middle. A source that starts
        after a reset sends a null packet first. The output side closes the packet that it has open,
        beam data or status reply, at its stated length with filler words ``0x80008000`` and
        ``beam_last``, without withdrawing ``beam_valid``, and then waits for new packets. A packet

@@ -236,7 +236,8 @@ advance copies, the weight read stage, the early word, the read position, the we
 ``buffer_full`` and ``weight_pending``), so those pins change only at a clock edge. Their read and
 write enables are gated by ``core_reset_n``, so at the first edge after the reset arrives the macros
 are closed before any of those registers can present a wrong address. The gate path is an ordinary
-timed path from the reset synchronizer. At most the word being written as the reset arrives is lost.
+timed path from the reset synchronizer. The Kildare-FDU interface, section Resets, gives what a core
+reset leaves in the weight memories.
 The FIFO's write side is built in the same way: the write pointer resets on a clock edge and the
 write port is gated by ``core_reset_n``, so a write that the reset cuts can disturb only the free word
 after the last one written.
@@ -955,9 +956,11 @@ synthesis, and it changes the netlist in these steps:
 #. Move the write-enable logic's input from ``weight_pending`` to the pending flag gated by the
    open slot. Only the loads whose logic reaches a weight macro's ``A_WEN`` move. The parser's own
    use of the flag stays, so that its clear still follows the writes.
-#. Build the rewrite read (pending flag, early word and group slot), gate it with ``core_reset_n``
-   and ``scan_en`` as the macros' own read is gated, and OR it into ``A_REN`` and ``A_MEN`` of both
-   pair-0 macros and, ungated, into the data input of the weight store's ``access_read_north``.
+#. Build the rewrite read from the pending flag, the early word and the group slot, gated by
+   ``scan_en`` only (a NOR with ``scan_en``): it comes from registers that change only at clock
+   edges, so it takes no ``core_reset_n`` gate. OR it into ``A_REN`` and ``A_MEN`` of both pair-0
+   macros, after their own ``core_reset_n`` gate and behind their hold cells, and into the data
+   input of the weight store's ``access_read_north``.
 #. Gate bits 16 and 17 of the FIFO macro's write data with the selection of status word 1, ahead
    of the hold cells at those pins, on spares of the islands beside the FIFO.
 #. Take every signal that a spare reads from a net of its buffer tree with room under the fanout
