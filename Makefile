@@ -578,7 +578,7 @@ bench-check-fault:
 # The test command of the README
 .PHONY: ci
 ci: model-check ci-function trace-check trace-check-fault trace-bench-fault bench-check-fault xcheck xcheck-fault \
-    drc-markers-selftest reset-crossings reset-crossings-fault ci-eco ci-flow
+    drc-markers-selftest accuracy-table-selftest reset-crossings reset-crossings-fault ci-eco ci-flow
 
 # The ECO revision's function checks, trace check and the faults of its bench's own checks
 .PHONY: ci-eco
@@ -693,6 +693,13 @@ endif
 	    || { tail -20 $(DRC_DIRECT_DIR)/klayout.log; echo "drc-extra-direct: klayout failed"; exit 1; }; \
 	echo "drc-extra-direct: klayout ran $$(( $$(date +%s) - start )) s" | tee $(DRC_DIRECT_DIR)/time.txt
 	$(PYTHON_EXE) scripts/drc_markers.py $(DRC_DIRECT_DIR)/extra.lyrdb $(DRC_DIRECT_DIR)/klayout.log
+# The integration notes' table of model accuracy, from both revisions'
+# hand-off checks, printed for the notes
+.PHONY: accuracy-table accuracy-table-selftest
+accuracy-table:
+	@$(PYTHON_EXE) scripts/accuracy_table.py build/handoff/base/accuracy/summary.txt build/handoff/eco/accuracy/summary.txt
+accuracy-table-selftest:
+	$(PYTHON_EXE) scripts/accuracy_table.py --self-test
 .PHONY: drc-markers-selftest
 drc-markers-selftest:
 	$(PYTHON_EXE) scripts/drc_markers.py --self-test
