@@ -111,7 +111,7 @@ Metal5 straps carry the supply over the rows and the SRAMs, whose Metal4 supply 
 Metal1 rails follow the rows. Signals stay on Metal1 to Metal5. The block's own static drop is at most
 3% on each rail at the sustained workload's power, and the chip's grid drop comes on top of it.
 On that workload, at the typical corner in ``func`` mode, the block draws 54.1 mW (release 1.4's
-base, run 031). Power is judged at 120 MHz in ``func`` only; the 133 MHz grade draws
+base, runs 031 and 032). Power is judged at 120 MHz in ``func`` only; the 133 MHz grade draws
 more in proportion to its clock, and no figure for it is given.
 
 Configuration after power-up
@@ -127,7 +127,7 @@ Revisions and masks
 The base and the ECO revision share every front-end layer. The ECO is a metal-only change on the
 base's spare cells, so you can send the base to masks first and take the ECO later on new metal
 and via masks alone. A KLayout XOR of the ECO's GDS against the base's, layer by layer
-(``make eco-xor`` on the GDS of runs 025 and 027), finds these mask layers different:
+(``make eco-xor`` in run 032), finds these mask layers different:
 
 .. list-table::
    :header-rows: 1
@@ -140,9 +140,12 @@ and via masks alone. A KLayout XOR of the ECO's GDS against the base's, layer by
      - 19, 29, 49, 66 (drawing)
 
 No other layer differs. TopMetal1, TopMetal2 and their vias are unchanged, and so are the block's
-pins, outline, LEF and constraints. ``make eco-xor-selftest`` shows the XOR failing on a copy of the
-base with one cell moved by 0.48 um. Both revisions' port timing and pins are the same, so the
-chip's own views need no change beyond the new models and netlist.
+pins, outline and constraints. ``make eco-xor-selftest`` shows the XOR failing on a copy of the
+base with one cell moved by 0.48 um. The two revisions' LEF files differ only in the antenna figures
+of ``scan_en``, whose net the ECO's rewrite read also loads: its gate area and its partial metal and
+cut areas are larger in the ECO revision (run 032). Both revisions' port timing and pins are the
+same, so the chip's own views need no change beyond the new models, netlist and LEF, and the
+chip's antenna check of the ``scan_en`` net is to be run again with the ECO revision's LEF.
 
 The base keeps 99 islands of spare cells for later changes: NAND, NOR, AOI, OAI, XOR, XNOR,
 multiplexer, inverter and buffer cells, a delay cell, a scan flop on the core reset and two antenna
@@ -159,9 +162,8 @@ to ``build/handoff/base`` from the final database, DEF and GDS that ``make gds``
 ECO's final files, which have the same names. A view is rebuilt
 only when the content of its inputs changes, and building the views never starts a flow stage.
 Each revision has the ``func``, ``func133`` and ``shift`` constraints and models, 19 views in all.
-The figures for the views and for the checks below are from release 1.3's views, as run 027 built
-them from a clean clone. Release 1.4's base views passed the same checks in run 031, and their
-figures were not copied here.
+The figures for the views and for the checks below are from release 1.4's views, as run 032 built
+them from a clean clone of commit 6beb056.
 
 .. list-table::
    :header-rows: 1
@@ -317,7 +319,7 @@ alone, one corner a session, into ``work/fdu_limits_CORNER.txt``, and
 ``scripts/handoff_supplies.py`` writes them and the supplies into the raw model that
 ``write_timing_model`` leaves in ``work/``. The fanout limit of 8 is not in the model, so the chip
 must keep each output's fanout within it. The ranges below are from ``make handoff`` on both
-revisions.
+revisions of release 1.4 (run 032).
 
 .. list-table::
    :header-rows: 1
@@ -327,19 +329,19 @@ revisions.
      - Output ``max_capacitance``
    * - slow
      - 2.507 ns
-     - 0.2614 to 0.2988 pF
+     - 0.2598 to 0.2987 pF
    * - typical
      - 2.507 ns
-     - 0.2655 to 0.2989 pF
+     - 0.2641 to 0.2989 pF
    * - fast
      - 2.507 ns
-     - 0.2696 to 0.2990 pF
+     - 0.2684 to 0.2990 pF
 
 The arcs carry no on-chip variation. The block's own sign-off holds every port to its budget in the
 Port timing section with a 5% derate, so a chip that meets those budgets needs no further margin
 for the block's share. A chip timed against the model alone does not see that share. Under the
-derate the block has up to 194 ps less slack at its ports than the model shows at the slow corner
-in ``func`` and ``func133``, and 377 ps at ``core_rst_n`` in ``shift`` (see Accuracy of the timing
+derate the block has up to 210 ps less slack at its ports than the model shows at the slow corner
+in ``func`` and ``func133``, and 389 ps at ``core_rst_n`` in ``shift`` (see Accuracy of the timing
 models), so you must either hold the port budgets or add that margin.
 The chip's own derate and clock uncertainty apply to the model as to any cell.
 
@@ -436,9 +438,12 @@ the output wire that the block times as a resistive network, which moves a few p
 
 The worst differences, model minus block in ps with the port, are below. A positive figure means
 that the model shows more slack than the block. The figures come from ``make handoff-check`` and
-``make handoff-check REVISION=eco`` on release 1.3's views (run 027, commit 6a35088), which list
-them in ``accuracy/summary.txt``. The ``func`` and ``func133`` rows are the same, since their
+``make handoff-check REVISION=eco`` on release 1.4's views (run 032, commit 6beb056), which list
+them in ``accuracy/summary.txt``, and the table is written from those two files by
+``make accuracy-table`` (``scripts/accuracy_table.py``). The ``func`` and ``func133`` rows are the same, since their
 models carry the same arcs and the port delays are the same in ns.
+
+.. Generated by scripts/accuracy_table.py from the two accuracy/summary.txt files (make accuracy-table)
 
 .. list-table::
    :header-rows: 1
@@ -452,137 +457,139 @@ models carry the same arcs and the port delays are the same in ns.
    * - base
      - ``func``
      - slow
-     - +1.3 (``beam_data[24]``, clock-to-output max)
-     - +41.5 (``core_rst_n``, setup)
-     - +194.2 (``beam_ready``, setup)
+     - +1.7 (``beam_data[13]``, clock-to-output max)
+     - +40.0 (``core_rst_n``, setup)
+     - +210.2 (``elem_data[17]``, setup)
    * - base
      - ``func``
      - typical
-     - +1.4 (``beam_data[19]``, clock-to-output max)
-     - +24.6 (``core_rst_n``, setup)
-     - +118.6 (``beam_ready``, setup)
+     - +1.6 (``beam_data[11]``, clock-to-output max)
+     - +25.1 (``core_rst_n``, setup)
+     - +134.6 (``elem_data[17]``, setup)
    * - base
      - ``func``
      - fast
-     - +1.4 (``beam_data[19]``, clock-to-output max)
-     - +12.2 (``core_rst_n``, setup)
-     - +81.4 (``elem_valid``, setup)
+     - +1.5 (``beam_data[5]``, clock-to-output max)
+     - +13.7 (``core_rst_n``, setup)
+     - +93.1 (``elem_data[17]``, setup)
    * - base
      - ``func133``
      - slow
-     - +1.3 (``beam_data[24]``, clock-to-output max)
-     - +41.5 (``core_rst_n``, setup)
-     - +194.2 (``beam_ready``, setup)
+     - +1.7 (``beam_data[13]``, clock-to-output max)
+     - +40.0 (``core_rst_n``, setup)
+     - +210.2 (``elem_data[17]``, setup)
    * - base
      - ``func133``
      - typical
-     - +1.4 (``beam_data[19]``, clock-to-output max)
-     - +24.6 (``core_rst_n``, setup)
-     - +118.6 (``beam_ready``, setup)
+     - +1.6 (``beam_data[11]``, clock-to-output max)
+     - +25.1 (``core_rst_n``, setup)
+     - +134.6 (``elem_data[17]``, setup)
    * - base
      - ``func133``
      - fast
-     - +1.4 (``beam_data[19]``, clock-to-output max)
-     - +12.2 (``core_rst_n``, setup)
-     - +81.4 (``elem_valid``, setup)
+     - +1.5 (``beam_data[5]``, clock-to-output max)
+     - +13.7 (``core_rst_n``, setup)
+     - +93.1 (``elem_data[17]``, setup)
    * - base
      - ``shift``
      - slow
-     - +1.3 (``beam_data[24]``, clock-to-output max)
-     - +39.1 (``core_rst_n``, setup)
-     - +376.9 (``core_rst_n``, setup)
-   * - base
-     - ``shift``
-     - typical
-     - +1.4 (``beam_data[19]``, clock-to-output max)
-     - +25.9 (``core_rst_n``, setup)
-     - +235.9 (``core_rst_n``, setup)
-   * - base
-     - ``shift``
-     - fast
-     - +1.4 (``beam_data[19]``, clock-to-output max)
-     - +14.6 (``core_rst_n``, setup)
-     - +151.8 (``core_rst_n``, setup)
-   * - eco
-     - ``func``
-     - slow
-     - +1.3 (``beam_data[24]``, clock-to-output max)
-     - +41.5 (``core_rst_n``, setup)
-     - +194.0 (``beam_ready``, setup)
-   * - eco
-     - ``func``
-     - typical
-     - +1.4 (``beam_data[19]``, clock-to-output max)
-     - +24.6 (``core_rst_n``, setup)
-     - +118.5 (``beam_ready``, setup)
-   * - eco
-     - ``func``
-     - fast
-     - +1.4 (``beam_data[19]``, clock-to-output max)
-     - +12.2 (``core_rst_n``, setup)
-     - +81.4 (``elem_valid``, setup)
-   * - eco
-     - ``func133``
-     - slow
-     - +1.3 (``beam_data[24]``, clock-to-output max)
-     - +41.5 (``core_rst_n``, setup)
-     - +194.0 (``beam_ready``, setup)
-   * - eco
-     - ``func133``
-     - typical
-     - +1.4 (``beam_data[19]``, clock-to-output max)
-     - +24.6 (``core_rst_n``, setup)
-     - +118.5 (``beam_ready``, setup)
-   * - eco
-     - ``func133``
-     - fast
-     - +1.4 (``beam_data[19]``, clock-to-output max)
-     - +12.2 (``core_rst_n``, setup)
-     - +81.4 (``elem_valid``, setup)
-   * - eco
-     - ``shift``
-     - slow
-     - +1.3 (``beam_data[24]``, clock-to-output max)
+     - +1.7 (``beam_data[13]``, clock-to-output max)
      - +39.0 (``core_rst_n``, setup)
-     - +376.9 (``core_rst_n``, setup)
+     - +389.3 (``core_rst_n``, setup)
+   * - base
+     - ``shift``
+     - typical
+     - +1.6 (``beam_data[5]``, clock-to-output max)
+     - +26.8 (``core_rst_n``, setup)
+     - +240.4 (``core_rst_n``, setup)
+   * - base
+     - ``shift``
+     - fast
+     - +1.5 (``beam_data[5]``, clock-to-output max)
+     - +15.6 (``core_rst_n``, setup)
+     - +151.2 (``core_rst_n``, setup)
+   * - eco
+     - ``func``
+     - slow
+     - +1.7 (``beam_data[13]``, clock-to-output max)
+     - +40.0 (``core_rst_n``, setup)
+     - +210.2 (``elem_data[17]``, setup)
+   * - eco
+     - ``func``
+     - typical
+     - +1.6 (``beam_data[11]``, clock-to-output max)
+     - +25.1 (``core_rst_n``, setup)
+     - +134.6 (``elem_data[17]``, setup)
+   * - eco
+     - ``func``
+     - fast
+     - +1.5 (``beam_data[14]``, clock-to-output max)
+     - +13.7 (``core_rst_n``, setup)
+     - +93.1 (``elem_data[17]``, setup)
+   * - eco
+     - ``func133``
+     - slow
+     - +1.7 (``beam_data[13]``, clock-to-output max)
+     - +40.0 (``core_rst_n``, setup)
+     - +210.2 (``elem_data[17]``, setup)
+   * - eco
+     - ``func133``
+     - typical
+     - +1.6 (``beam_data[11]``, clock-to-output max)
+     - +25.1 (``core_rst_n``, setup)
+     - +134.6 (``elem_data[17]``, setup)
+   * - eco
+     - ``func133``
+     - fast
+     - +1.5 (``beam_data[14]``, clock-to-output max)
+     - +13.7 (``core_rst_n``, setup)
+     - +93.1 (``elem_data[17]``, setup)
+   * - eco
+     - ``shift``
+     - slow
+     - +1.7 (``beam_data[13]``, clock-to-output max)
+     - +39.0 (``core_rst_n``, setup)
+     - +389.3 (``core_rst_n``, setup)
    * - eco
      - ``shift``
      - typical
-     - +1.4 (``beam_data[19]``, clock-to-output max)
-     - +25.9 (``core_rst_n``, setup)
-     - +235.9 (``core_rst_n``, setup)
+     - +1.6 (``beam_data[11]``, clock-to-output max)
+     - +26.8 (``core_rst_n``, setup)
+     - +240.4 (``core_rst_n``, setup)
    * - eco
      - ``shift``
      - fast
-     - +1.4 (``beam_data[19]``, clock-to-output max)
-     - +14.6 (``core_rst_n``, setup)
-     - +151.9 (``core_rst_n``, setup)
+     - +1.5 (``beam_data[5]``, clock-to-output max)
+     - +15.6 (``core_rst_n``, setup)
+     - +151.2 (``core_rst_n``, setup)
 
-Under the model conditions every figure agrees within 1.4 ps. The other two columns are explained
+
+Under the model conditions every figure agrees within 1.7 ps. The other two columns are explained
 offsets, not errors of the model.
 
 The drive column shows the driving cells of the resolved constraints. The model was written for an
 ideal edge at every pin, so it cannot follow the slower edge of an ``sg13g2_buf_8`` on a clock port
 or of an ``sg13g2_buf_2`` on a data port. The block's clock trees then start later than the model
-assumes. At the slow corner the model shows up to 41 ps more setup slack than the block, at the
-reset inputs, whose long nets slow the edge most. At the fast corner the offsets are below 15 ps.
+assumes. At the slow corner the model shows up to 40 ps more setup slack than the block, at the
+reset inputs, whose long nets slow the edge most. At the fast corner the offsets are below 16 ps.
 On the views of commit ab38117 the output offsets in ``func`` at slow were up to 35 ps, more
 maximum slack and less minimum slack in the model. Where the
 model shows more slack than the block, add that offset to your own margin at the block's ports, or
 time the block flat.
 
 The derate column is the 5% on-chip variation of the constraints, which ``write_timing_model`` sets
-aside. It reaches 194 ps at the slow corner in ``func`` and ``func133``, at
-``beam_ready``, and 377 ps in ``shift``, at ``core_rst_n``. In ``shift`` the reset reaches every
-register through the synchronizers' bypass, and its path is the mode's worst setup path: 3.052 ns
-of slack nominal and 2.706 ns derated in the block, against 3.091 ns in the model, at 20 ns. In
+aside. It reaches 210 ps at the slow corner in ``func`` and ``func133``, at
+``elem_data[17]``, and 389 ps in ``shift``, at ``core_rst_n``. In ``shift`` the reset reaches every
+register through the synchronizers' bypass, and its path is the mode's worst setup path: 1.977 ns
+of slack nominal and 1.619 ns derated in the block, against 2.016 ns and 2.009 ns in the model under
+the resolved constraints, at 20 ns. In
 release 1.0 (run 009) the two figures were 180 and 202 ps. The length of the reset path in each
 release was not read. The block's own sign-off covers it at the port budgets, as the section
 above says.
 
 In ``func`` and ``func133`` the maximum delay set on ``core_rst_n`` and ``out_rst_n`` also ends at one gate input
 whose output the mode's constant inputs hold, with no clock there. A cell model cannot hold such an end, so the
-comparison lists it with its slack, at least 5.04 ns, and leaves it out. ``scan_en`` and
+comparison lists it with its slack, at least 5.32 ns, and leaves it out. ``scan_en`` and
 ``test_mode`` are constant in every mode and must be constant on both sides.
 
 ``make handoff-check-selftest`` also alters three arcs in a copy of the ``func`` slow model, each by

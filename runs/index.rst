@@ -298,3 +298,12 @@ runs.
      - 0
      - 0
      - 0.924
+   * - 032
+     - 6beb056
+     - release 1.4 from a clean clone: ``SIGNOFF PASS`` under ``--release`` for both revisions (29 and 30 passed); every own check, hand-off check, self-test and trial passed; layouts and 19 views a revision the same as runs 030 and 031
+     - +0.969 (``func133`` +0.136)
+     - 0
+     - +0.022 (fast)
+     - 0
+     - 0
+     - 0.924
