@@ -307,3 +307,12 @@ runs.
      - 0
      - 0
      - 0.924
+   * - 033
+     - 6beb056
+     - the kit's extra DRC rules on release 1.4's GDS (the same files as run 032's): PASS for both revisions, 862 rules, 0 markers (4 h 45 min and 4 h 48 min on three cores each)
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -

@@ -7,21 +7,22 @@ each beam's fringe rotation. It is one flat block, `fdu`, in IHP SG13G2 at 120 M
 and it is also signed off as a 133 MHz speed grade (mode `func133`, `core_clk` at 7.5 ns). The
 specification is [doc/plan.rst](doc/plan.rst) with [doc/interface.rst](doc/interface.rst).
 
-Release 1.4 is commit 9758115. It mends five design faults (a status reply held back under a slow
+Release 1.4 is commit 6beb056. It mends five design faults (a status reply held back under a slow
 receiver, FIFO pointers and the weight macros' pins disturbed between clock edges by a reset, and
 in the ECO revision a weight word that missed the frame after a stall) and reports clock insertion
-and skew at the slow corner's own parasitics. The base passes sign-off under `--release` from a
-clean clone (run 031), with every own check, hand-off check, self-test and trial passing. The ECO revision, made again on that base in the working build (run 030), passes sign-off under
-`--release` once the figures that moved with the new layout were recorded (commit c5657af).
-The kit's extra DRC rules have not run on these layouts. The figures in this README come from runs
-030 and 031, made from commits 045f9e0 to 9758115, whose base layouts are the same.
+and skew at the slow corner's own parasitics. `make release` from a clean clone of that commit (run
+032) gives `SIGNOFF PASS` for both revisions under `--release`, with every own check, hand-off
+check, self-test and trial passing. The kit's extra DRC rules pass on both GDS files with no marker
+on 862 rules (run 033). The figures in this README come from runs 032 and 033 (commit 6beb056),
+whose layouts have the same bytes as those of the working build's runs 030 and 031.
 
 ![Placed fdu with its spare islands](runs/030-layout.png)
 
 The picture shows the placed cells of the base by unit, the nine SRAMs by name and the 99 spare
 islands as black squares (each drawn at least 50 um wide). Cells that synthesis left without a unit
 name take the unit of most of the named cells on their nets. It is drawn by `make release-picture`
-(`flow/release_picture.py` and `flow/release_render.py`) from the base's final database of run 030.
+(`flow/release_picture.py` and `flow/release_render.py`) from the base's final database of run 030,
+and run 032 drew the same bytes.
 
 ## Release 1.4
 
@@ -47,26 +48,20 @@ again as a metal-only change on the new base.
 - **Clock figures at the corner.** `make check-clocks` times each corner on that corner's own
   parasitics, extracted and scaled as the hand-off's, in every mode.
 
-Run 031 built the base from a clean clone with `make release`, restarted from its stamps at
-commits 09e24b5, 862586c and 045f9e0 (later commits change no input of the base). Its first
-sign-off failed only the `record` check, on `excepted_endpoints` (4,032 against 4,050 on record),
-since the two pointer-reset synchronizers and their paths from the reset pins are gone. The
-figures were recorded (`scripts/record_figures.py`, commit 168e8e5), and sign-off run again on the
-same build under `--release`:
+Run 032 built both revisions from a clean clone of commit 6beb056 with an empty build folder and
+`make release SIGNOFF_JOBS=6`, in 3 h 53 min:
 
     SIGNOFF PASS fdu: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    SIGNOFF PASS fdu_eco: 30 passed; not applicable: lock, rebuilt, levels, faults
 
-The ECO revision was made again on that base in the working build (run 030), whose base database has the same bytes. Its sign-off under `--release` passed every check but `record`, on `excepted_endpoints` (4,030 against 4,050), for the same reason:
-
-    SIGNOFF FAIL fdu_eco (not signed off): 30 passed; failed: record; not applicable: rebuilt, levels, faults
-
-Its figures were recorded in the same way (commit c5657af), and sign-off ran again on the same build
-under `--release`:
-
-    SIGNOFF PASS fdu_eco: 31 passed; not applicable: rebuilt, levels, faults
+Sign-off's `lock` check has no specification copy beside a clone; it passes when run in the
+project's checkout. The `record` check passed in both against the figures recorded when the new
+layout first ran (commits 168e8e5 and c5657af, runs 031 and 030): the two pointer-reset
+synchronizers and their paths from the reset pins are gone, so `excepted_endpoints` fell from
+4,050 to 4,032 (base) and 4,030 (ECO).
 
 Sign-off slack, 5% derate and the specified uncertainty (ns). Release 1.3's figures are from run
-027:
+027, release 1.4's from run 032:
 
 | Check | Mode | Corner | Release 1.3 base | Release 1.4 base | Release 1.4 ECO |
 |---|---|---|---|---|---|
@@ -122,12 +117,12 @@ Release 1.2 (commit aabf45d, runs 014 to 018) cut the power on the sustained wor
 spare islands and the metal-only ECO, and release 1.0 (commit f3f1dc7, runs 008 and 009) was the
 first. To rebuild a release, clone the repository, check out its commit and run `make release`.
 Each release's figures are in its run records, and its view checksums in the README: release 1.3's
-at commit 862586c, release 1.2's at 6a35088, and those of releases 1.1 and 1.0 at c84d734.
+at commit fd692f4, release 1.2's at 6a35088, and those of releases 1.1 and 1.0 at c84d734.
 
 ## Targets and results
 
-The base figures come from run 031, the release run of commit 9758115 from a clean clone, and the
-ECO revision's from run 030, the ECO revision made on the same base in the working build. Slacks are the worst over the modes at the stated corner, with 5%
+The figures come from run 032, the release run of commit 6beb056 from a clean clone, except the
+extra DRC rules, from run 033 on the same GDS files. Slacks are the worst over the modes at the stated corner, with 5%
 derate and the specified uncertainty. The figures of earlier releases are in their run records.
 
 | Target | Limit | Base | ECO | Source |
@@ -152,7 +147,7 @@ derate and the specified uncertainty. The figures of earlier releases are in the
 | Frame cycles, sustained workload | <= 4,096 | 4,096 | 4,096 | bench `workload` |
 | Routing layers | Metal1 to Metal5, supply on TopMetal1 | met | met | sign-off `routing`, `grid` |
 | DRC, the kit's main rules, and LVS | clean | 0 markers, 12 of 12 | 0 markers, 12 of 12 | sign-off `drc`, `lvs` |
-| DRC, the kit's extra rules | clean | not run on this layout | not run | `make drc-extra` |
+| DRC, the kit's extra rules | clean | 0 markers, 862 rules | 0 markers, 862 rules | `make drc-extra` (run 033) |
 | Coverage | 90% lines and branches | 99.1%, 98.7% | 99.1%, 98.7% | sign-off `coverage` |
 | Scan shift, 8 chains | every chain returns its pattern | 8 of 8, 6,153 flops | 8 of 8, 6,153 flops | `make scan-sim` |
 | Four-state check on the netlist, from unknown through reset | controls known, data known while valid | pass | pass | `make xcheck` |
@@ -169,7 +164,7 @@ as a macro.
 Each timing model is written by `write_timing_model` in an OpenROAD session of its own, with only
 its corner's Liberty and SPEF loaded (`flow/handoff.tcl`, step `model`), so that the fast model
 carries the fast clock-to-output times; `make handoff-check` fails unless every clock-to-output and
-insertion time falls from slow through typical to fast (45 times per mode in run 027).
+insertion time falls from slow through typical to fast (45 times per mode in run 032).
 
 | View | Contents |
 |---|---|
@@ -180,37 +175,36 @@ insertion time falls from slow through typical to fast (45 times per mode in run
 | `fdu_<mode>_<corner>.lib` | timing model of each mode at slow, typical and fast, with supply pins and port limits |
 | `fdu_<corner>.spef` | parasitics at slow, typical and fast |
 
-The sha256 of each view of release 1.3, as run 027 built it from a clean clone (`make handoff-sums`).
-The working build of runs 024 to 026 gave the same 19 checksums for each revision
-(`make compare-views`, run 027; `runs/026-handoff-sums.txt`):
+The sha256 of each view of release 1.4, as run 032 built it from a clean clone (`make handoff-sums`,
+`runs/032-handoff-sums.txt`). The base's views are those of run 031 and the ECO revision's those of
+run 030 (`make compare-views`, 19 of 19 the same for each revision, run 032):
 
 | View | Base | ECO |
 |---|---|---|
-| `fdu.gds` | `8ac124c6654648e75481dd8c080437d0a3dfeb2454d7796538949633c54cf885` | `268b85ffa45e66e91e839f53e909236372c9aff6d42d1fa100d28f0b8e32a724` |
-| `fdu.lef` | `6e1d3f2f32f39cdb2ad9ed06a3496e3948a7c771ac0a0f9a4bc7e640fcc5998a` | `6e1d3f2f32f39cdb2ad9ed06a3496e3948a7c771ac0a0f9a4bc7e640fcc5998a` |
-| `fdu.v` | `0e8783d7696f4ac323321b998dacad2deeabff5dbe5517fd26ca7d820e8b212a` | `6defcbe05cee3a2390c79ebd875dca4a895a814a38e8fba3b7f1d694fa6cfd62` |
-| `fdu_pg.v` | `50b987dd6b5037d47e9c732ca948d4973f4abef39774132c78de2fd69cf37182` | `ef5b0fef2374461ba4e744c84a66a6c0a1adf0041a517a6a405a107c4257b561` |
-| `fdu_func.sdc` | `9a820977dec05e38dda318a9c7faec91d65c3161178ac665431c0bcd2f37b4b5` | `78bb63231e8a3ba055cd9a58c84b2aed78fcb0a88724c4e92bbaaa646f10925e` |
-| `fdu_func133.sdc` | `01fc970a18ce02fd8d344205b5ee06d6027da1f482267c470a18bff71fe9ad18` | `be3ded9923f80a047f1decbea9ce7e6387a1b06b140e8639fd0a1e550c776184` |
-| `fdu_shift.sdc` | `ff8feebc19a8569aa7e905dfc0c7b8481fb753d91cbdc135b48a3889c7156f78` | `d3b4a6265ead2b2d329271eaac9d556d175031f1527632d5be27cd42046e2fc5` |
-| `fdu_func_slow.lib` | `8f2ebe31f9f7c2dd01634d04bb15d928bff1b2e99b867d0213b4e9789ecded90` | `dff868d7593f00300919fcda9af781d5758ceaec9c8aa52d906d306665c333db` |
-| `fdu_func_typical.lib` | `539be535c516ac94a66aa94c3150fce881308d3465d355522226a1cf84c8f214` | `230912e06b71356284fc2bec7ce2b037bbb537c6c58ebc8e4b051e1c7d268f8b` |
-| `fdu_func_fast.lib` | `6937c302790a4528437858586d56cbc32f8c325c298639d6f1e1b5e6b40a538e` | `0d93d542d783f74c9fe56ce1ed38f7e05bec8dc298a9fd98b7c67d20892e1d50` |
-| `fdu_func133_slow.lib` | `813bc2746802fb6d2c5ec571ad7b20e31599ed255096b662f15cc7ca4747d4fe` | `5d14ac49970eda250e4bb87c2b0244cc80d684ece735bd6c880dc28937af9c02` |
-| `fdu_func133_typical.lib` | `73ab3d2ece4d1fc51b5e4c0eff21ef0f4b47f5a13709da05c0b31e1894ed5bae` | `7f7c09192be7c7870dda2b68e5932e714a70065527033e0660afaeb7807e6c30` |
-| `fdu_func133_fast.lib` | `290796f5eb6f42a73d45e0c865088bd2f8c5952dd45a84fd36d5ff05eb624389` | `5b2892ef5811b4690d2827d8a9d78bba48152479d022720859a1122daa4e7077` |
-| `fdu_shift_slow.lib` | `308933910359cf71d752c92cf976b69274153d33ac3b13098114f7504b6c4aff` | `d99a4dc9f445598ce76967b12fbde8d1cb443057cbd21b9ed7748b6cb207a39b` |
-| `fdu_shift_typical.lib` | `4dde5ae1e7e2b2a923cd2be4f1bc7474dc4c011bd88a0a532c8361e7ce68bdd8` | `47c041678aa5cc90ebe2c9992c8e97f6d14b7cd6012341ecdedd8f777639ce54` |
-| `fdu_shift_fast.lib` | `db6f493dfb8e1877d9afd9a7434d80c6456d8ea12a1484b6ce97647f425103c5` | `52d3e7eddf4d4b2237ca2e90efb56ad4e7123f105127d9ced4f6ad70363be0aa` |
-| `fdu_slow.spef` | `c4dca72d1924e17080eae640e5411a1df972496cf50491118c1ffbdded91f55f` | `0236de4111bb4ba42ac321df6cdfc749caf193b2bdb2ba33c86524d2aa172ecf` |
-| `fdu_typical.spef` | `1d149338cdf4b1e8bc8f4109722be6d6237f7be6a95ab1f2f5c148df1ce3ddd7` | `5d6b3956bda29d77cbf6166b068b700441bf3a72e61e7e725622e2077137cf4b` |
-| `fdu_fast.spef` | `ed764b0de8396a01ebdc62c22cf7383aea9b079bbaefae6a44d318baa1de7744` | `aabb50c0ad6cb6c9c50886a9de2ff6b384ccb03b26d127ba88bbcec726094adb` |
+| `fdu.gds` | `2f0ac00fe1290e1d55ac888edc858b9001df49b0878489ac4c1ca70bf86c6221` | `3426a28fbdca0e209575ea133187c7f6144747d3ecdd815c3efac128b5bda033` |
+| `fdu.lef` | `544c276b708f1a8e3724da5ce2ff19ab4a5f97fccc99f66206da7b4688e524a2` | `246e40ba477a06fba50f96dc7d4be0e2acd32eccb95c6e5176a4e194c0d9d70f` |
+| `fdu.v` | `97e86fd5272e065d97f4f740ad17ae180eb4adfd729a8c1eea082caec2182c00` | `ea30cdf3b7a2ef5538e2b256ba17a4d1c53235ba5ad04b9887378102768d1c7d` |
+| `fdu_pg.v` | `b72fecc72304ba1ded573c2f6521faa56bb45cbbe227fdc15f93169f96159dd6` | `eac9e99c98c6e1df948de952c18bf2b5eaf29513651ee8d68bdb2cfe0e694a45` |
+| `fdu_func.sdc` | `29261ab2534db5460f612d8e515cbd67d7c86dd9da42fb76a48bbaa791d5cbf0` | `29261ab2534db5460f612d8e515cbd67d7c86dd9da42fb76a48bbaa791d5cbf0` |
+| `fdu_func133.sdc` | `6b15b5fb25cde216c9626a0179d66a00f99da329d923f57d90494b42ff3b295d` | `6b15b5fb25cde216c9626a0179d66a00f99da329d923f57d90494b42ff3b295d` |
+| `fdu_shift.sdc` | `c822e1b5df94670fa70bca7413c07939a9141603a7f62fbc8073798cbc11bd7f` | `c822e1b5df94670fa70bca7413c07939a9141603a7f62fbc8073798cbc11bd7f` |
+| `fdu_func_slow.lib` | `89e671fcaafe0771050ecd12502afa7b32f609d8fd2a55f3afe8893fa41aadda` | `c27f8d509411bf1e29355fbbb68c269610727e31c3c26a3c3b1c65c9240206fa` |
+| `fdu_func_typical.lib` | `f671b0c84b6b84713b9be3a517483172f8e9492613345a2a628aeecfa17dc52e` | `cda91234cc66bc07514b787bbdf109c05328bd4c963cb214f1b718c9ff3ae248` |
+| `fdu_func_fast.lib` | `a9453aeb9eecf2514e78e655d84dc25f78385fd87b6e2a91f69290172232da17` | `9ed0fb93b482572e40b3e7188dff7c36f7c01388503567025446f5f0408f55e1` |
+| `fdu_func133_slow.lib` | `ea145b77b863b90d8e5af9d78a5bb64aa6d4333695d1c537f3ca76577693a1e8` | `723a8b180c515198bf468652bfdcfb3a88a50659a42dd08ed1a07b14000f5f8c` |
+| `fdu_func133_typical.lib` | `2d4747fc2f3e3b0de6f7663ade6b81f637bad938b654e67cb389089920352c38` | `aed9c52add8a0eebd3b031bce2fc8c41ba64593507b2a18686f8c88d860bb992` |
+| `fdu_func133_fast.lib` | `02eed7d33260ef7824d1cb3bc54cbe8f74f7ee55bf5ea67fe7490f9763afa43b` | `244fa21627cede4859eac8f372cc87725ce63df2d8e25f8f05d9f0bb9712cb87` |
+| `fdu_shift_slow.lib` | `8f4d264ba22b83c4ad2d6efa0bfce7b559939745cc33c3ca1633bb03848aacfb` | `2f74fde7fd5187816174c65da49b3fb5394d8d59a12193565353401619d92a4a` |
+| `fdu_shift_typical.lib` | `b2cec0db8fc408289ccc592ad543acc2d2ca13ca240794c18253979c85a13d95` | `9f927f44348cf38395a173fac3b8c9e69baa4a0b19de6e1ba474a54ebc21203d` |
+| `fdu_shift_fast.lib` | `01790aaecad3dd99c5a45f9288967e801537c5af9a55b0d9f6feb052dd363db1` | `308be23bfc7ea17234415c234733240ae96afafd4bf77eda92ac91ade583ac2b` |
+| `fdu_slow.spef` | `0a9d4ffd817a24ecf9cc54ba6283a71e0f204f10ea7cc231c022b2f9865077a5` | `32c414b46ab3eea70670834024072bea9d8a77e69d06ddbd2f4e379a8dc94280` |
+| `fdu_typical.spef` | `6927849623f66141640471df4adb03c68ea3b6de05673c4e9d5711660fe106d4` | `abb766bc621a2681ba668f4652133379016a6d7454e31353c43237e0f4363aec` |
+| `fdu_fast.spef` | `37db69bf4f81d6fc9db464a53d0dc37eb29c1c148db9e5ba62a08b9740660a69` | `d44078ecfc8997e04dcc77554ec5eb126a2c3778e2d74efa19a97391788cb86b` |
 
-The two revisions' LEF is the same, because the ECO changes nothing at the edge. Their resolved SDC
-files differ in one pin: the `out_clk` port delays refer to `u_out_fifo.hold_data[0][39]` in the
-base and to `u_out_fifo.hold_data[0][40]` in the ECO revision, the register nearest the mean
-`out_clk` arrival, which the ECO's routing moved by 4 ps (run 026). The checksums of release 1.2
-are in the README at commit 6a35088, and those of releases 1.1 and 1.0 at commit c84d734.
+The two revisions' LEF files differ only in the antenna figures of `scan_en`, whose net the ECO's
+rewrite read also loads; every pin's place and layer is the same. Their resolved SDC files are the
+same. The checksums of release 1.3 are in the README at commit fd692f4, those of release 1.2 at
+commit 6a35088, and those of releases 1.1 and 1.0 at commit c84d734.
 
 ## Status
 
@@ -219,16 +213,12 @@ and 6e4d71b, with the first release's port trace on the sustained workload still
 cycle), the self-checking testbench with twelve runs, two of them with a second case, the
 constraints for `func`, `func133` and `shift`, the flow to GDS with scan, spare islands, clock
 trees, useful skew on the SRAM read paths, routing and a scripted clock ECO, the ECO revision as a
-metal-only change on the spares, the reset crossing check, and releases 1.0 to 1.3. `.ci/run`
-passed on a fresh clone of commit 8e1abd0 with an empty HOME (19 minutes).
+metal-only change on the spares, the reset crossing check, and releases 1.0 to 1.4: release 1.4's
+clean-clone release run (run 032) and the kit's extra DRC rules on both of its layouts (run 033).
+`.ci/run` passed on a fresh clone of commit 63536d9 with an empty HOME (21 minutes).
 
 Open and known:
 
-- The ECO revision's own checks, `make eco-xor` and its hand-off views on release 1.4's layouts ran
-  in the working build only; the release run (run 031) was stopped before its ECO part, so the ECO
-  revision has not been built from a clean clone.
-- The kit's extra DRC rules (`make drc-extra`, about 2 h 50 min a revision) have not run on release
-  1.4's layouts.
 - Release 1.4's `func133` setup slack is +0.136 ns at slow in the base. Every path under it is an
   SRAM read bound by the SRAMs' access time, and `core_clk` skew at the slow corner's parasitics is
   0.564 ns, 0.036 ns under the limit of 0.6 ns.
@@ -254,6 +244,8 @@ Open and known:
 - In a clean clone, sign-off's `lock` check is not applicable, since the specification's own copy
   of the limits is not beside a clone; it passes when run alone in the project's checkout.
 - The builds whose views were compared ran on one machine with one set of tools.
+- The clock ECO stage's database (`11_eco.odb`) of the base differs in its bytes between builds of the
+  same commit, while the final stage's output is the same (runs 027 and 032). The cause was not read.
 - The static drop is the block's own, with ideal supplies at its TopMetal1 straps. The chip's grid
   drop adds to it.
 - The timing models carry no on-chip variation, and the models' ideal edges leave out part of the
@@ -291,7 +283,7 @@ in `$PDK_ROOT`. Only `SIGNOFF PASS` from `signoff run signoff/fdu.toml` (base) a
 It runs `make ci`: the reference model's own test, sign-off's lock, design, bench, coverage and
 mutant checks, the first release's trace check with its checks on an altered trace, the reply
 placement check on the RTL of commit 60e2755 (which must fail), the four-state check with its fault,
-the DRC marker count's self-test, the reset crossing check of both revisions with its fault, the
+the DRC marker count's self-test, the accuracy table's self-test, the reset crossing check of both revisions with its fault, the
 same function and trace checks for the ECO revision with the faults of its testbench's own checks,
 and the flow through placement with the floorplan check and `signoff run --early` on the placed
 database.
@@ -314,13 +306,14 @@ database.
 | `make release-picture` | the placed cells by unit, the SRAMs and the spare islands, in `build/flow/reports/release.png` |
 | `make REVISION=eco gds` | the ECO revision: its RTL copy, its synthesis for the equivalence proof, and the metal-only ECO stage on the base's routed database, in `build/eco` |
 | `make eco-xor` | XOR of the ECO's GDS against the base's, layer by layer; fails where a layer other than metal or via differs; `make eco-xor-selftest` shows it failing on a moved cell |
+| `make accuracy-table` | the integration notes' table of model accuracy, printed from both revisions' `accuracy/summary.txt`; `make accuracy-table-selftest` shows it failing on a summary with a missing row, an unparsed line, an unknown check or no header |
 | `make compare-views VIEWS_B=DIR` | compares the hand-off views of two builds by checksum; `make compare-views-selftest` shows it failing on an altered copy |
 | `make eco-bench` | every bench run of the ECO revision |
 | `make bench-check-fault`, `make eco-bench-check-fault` | the new runs' checks on the RTL of commit 60e2755, where they must fail |
 | `make reset-crossings` | traces each reset on a generic netlist of each revision, from the registers that it clears asynchronously to every register, clock gate and SRAM input that it does not clear, and fails on a path that `signoff/reset_crossings.toml` does not list with its reason, or on a listed pattern that matches nothing; `make reset-crossings-fault` shows it failing on the RTL of release 1.3 |
 | `make signoff` | both revisions from a clean checkout to GDS, each sign-off run, the project's own checks and the hand-off views with their checks (1 h 35 min in run 007) |
-| `make release` | the same with sign-off's release bars (2 h 43 min in run 027, beside two runs of `make drc-extra`) |
-| `make drc-extra` | sign-off's `drc` check with the kit's extra rules, on `DRC_EXTRA_JOBS` cores (8 by default), for one revision (2 h 46 min on the base on 3 cores in run 028; its latch-up part runs on one core) |
+| `make release` | the same with sign-off's release bars (3 h 53 min in run 032, beside two runs of `make drc-extra`) |
+| `make drc-extra` | sign-off's `drc` check with the kit's extra rules, on `DRC_EXTRA_JOBS` cores (8 by default), for one revision (4 h 45 min on the base on 3 cores in run 033, 2 h 46 min in run 028; its latch-up part runs on one core) |
 | `make drc-extra-direct` | the kit's full deck run directly in KLayout, in deep or tiled mode, as a stand-in where sign-off cannot finish |
 | `make ci` | the test command |
 
